@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
+and the plan. Each finding below is a case that fails on the plan as first written, with its severity, the fix
+that is now in the specification, and the test or run that covers it. A second review of the plan added the
+findings S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An unscaled 8 px grid at 4K: with the score taken as peak over mean, pitches 8, 16 and 24 px score within
+       0.3% of each other and "the larger pitch wins a tie" locks 24 px, so two grid lines in three go unfiltered.
+       A 12 px grid also locked 24 px.
+     - serious
+     - Score is peak times n. Scanning from the smallest pitch, a larger pitch wins only by more than
+       HARMONIC_MARGIN.
+     - model tests of the harmonic rule; workload run (8, 12, 16 and 9.625 px grids lock their true pitch)
+   * - R2
+     - The last pair of each line waited for the next line, about 500 cycles beyond two lines plus 20 at 4K120.
+       A bench sending lines back to back hides it.
+     - serious
+     - Valid bits on every stage and two self-timed window steps after each in_eol, in the slots of the next
+       line's first two pairs.
+     - workload run, frames with gaps between and within lines, FIGURE latency_over_two_lines as the worst over
+       every frame
+   * - R3
+     - The bucket scan cost n + 8 cycles per pitch whatever the frame: 45,965 cycles at 256x144 against 20,000,
+       so every search was aborted on small frames.
+     - serious
+     - Read only the words the frame fills and scan eight buckets a cycle: 39 cycles per bin at 256x144, and the
+       budget holds down to 160x90.
+     - workload run (blanking of 50 cycles per bin, SEARCH_CYCLES held to 50 per bin); small_search run at
+       160x90
+   * - R4
+     - SRAM clock 20 to 40 ps late: hold into 1,936 SRAM inputs needs 5 to 6 buffers a pin, about 780 um2, over
+       the hold-buffer budget alone.
+     - serious
+     - SRAM clock pins arrive 20 to 50 ps before the mean flop arrival at the slow corner.
+     - clock report after the tree (arrival per macro group against the mean flop); hold-buffer share after
+       routing
+   * - R5
+     - Chroma at pair resolution: a grid line between pixels 7 and 8 needs C2 to C5, which neither output pair
+       6 nor 8 held.
+     - serious
+     - Chroma window of pairs p-2 to p+2. The look-ahead grows to two pairs and the pipeline is capped at 16
+       cycles.
+     - workload and manual runs (chroma steps on column grid lines at several phases, compared pixel for
+       pixel with the model)
+   * - R6
+     - A horizontal grid line between rows 7 and 8 was scored by the detector only a line after row 7 had left,
+       so the p0 row was never corrected.
+     - serious
+     - The deblocker scores every boundary touching the output pair from the window itself.
+     - workload and manual runs (row grid lines, both p0 and q0 rows compared with the model)
+   * - R7
+     - Without a reset the divider stays X in a four-state simulation; reset by core_rst_n it stops the SoC's AXI
+       master; reset by s_axi_aresetn it can never leave reset.
+     - serious
+     - The divider runs through both resets and takes a known phase when core_rst_n is first sampled high.
+       Power-up releases core_rst_n first and s_axi_aresetn four axi_clk cycles later.
+     - four-state simulation of the power-up sequence; core_reset run with AXI traffic across the reset
+   * - R8
+     - A 1920-pair line ending at pair 1899 with the next line right behind it shifted every later line, and an
+       early in_sof was accepted while 60 rows were still to be completed.
+     - serious
+     - in_ready falls while a line is padded or a frame completed, and two holding places keep the pairs taken as
+       it falls. The drain outputs min(2, H) rows.
+     - geometry run (short line followed at once by the next, long line, early in_sof with pairs in consecutive
+       cycles, extra lines)
+   * - R9
+     - AXI and irq budgets counted from the mean register arrival, about 230 ps after the axi_clk_out pin, and the
+       SoC's hold on about 70 AXI inputs went unchecked.
+     - moderate
+     - AXI and irq budgets count from the axi_clk_out pin, driven from a leaf of the axi_clk tree beside the AXI
+       pins.
+     - sign-off timing in func mode (port budgets and slack on the AXI ports)
+   * - R10
+     - Writing width, then height across an in_sof gave one 3840x1080 frame.
+     - moderate
+     - Width and height share FRAME_SIZE, and every setting is shadowed and loaded at the first in_sof after
+       UPDATE.
+     - registers run (writes across an in_sof without UPDATE keep the old settings)
+   * - R11
+     - 192 buckets of 31 to 36 bits with eight write ports came to about 55,000 cells on their own.
+     - moderate
+     - Bins scaled to 12 significant bits (22-bit buckets) in 24 rows of 8, so one word updates few columns.
+     - cells per module at the first synthesis (runs/)
+   * - S1
+     - A clean picture scores alike at every pitch, so the smallest pitch wins, the still locks and is filtered on
+       a grid that does not exist.
+     - serious
+     - A search is strong only when the winner's score is at least STRENGTH_RATIO times the scaled total, and
+       only strong searches lock.
+     - model test; hysteresis run (clean picture never locks)
+   * - S2
+     - A 16 px lock never moves to native 8 px content, and a grid that shifts by 4 px at the same pitch never
+       moves the lock.
+     - serious
+     - The search scores the locked grid at its locked phase; a winner beats that score by HYST_MARGIN, or is a
+       smaller pitch preferred by the harmonic rule.
+     - hysteresis run (16 px to 8 px, and a 4 px phase shift)
+   * - S3
+     - A pending update loads half-written settings when software writes more registers before the in_sof.
+     - serious
+     - A write to any shadowed register cancels a pending load until UPDATE is set again.
+     - registers run
+   * - S4
+     - After a core reset alone the core's loaded settings were undefined by the plan.
+     - moderate
+     - A core reset returns the loaded copies to the defaults and requests a reload at the next in_sof, which
+       waits for UPDATE while writes are outstanding.
+     - core_reset run
+   * - S5
+     - An early in_sof followed at once by another pair needs two holding places, but the input stage had one.
+     - serious
+     - The port register and the skid register both have enables.
+     - geometry run (early in_sof with pairs in consecutive cycles)
+   * - S6
+     - For pitches of 6 1/8 to 6 7/8 px one column word updates three bucket columns; an engine built for two
+       loses a bin in each word and locks 12.25 px instead of 6.125 px.
+     - serious
+     - The fold is exact for every pitch from 48 to 192 eighths.
+     - model test of the fold at n = 49; small_search run (6.125 px grid)
+
+Not changed
+-----------
+
+* The cell bar stays at twice the planned 50,000 cells, because synthesis settings alone move the count by half.
+  The placed count is brought near 50,000 with SIGMA_COLS and recorded in runs/.
+* Insertion delay and skew are measured by the project's own clock report against 350 ps, 420 ps and 80 ps,
+  because the sign-off command counts one level's registers and not the SRAM clock pins.
+* Column bins saturate at 16 bits when SEARCH_FRAMES is large, as the requirements specify.
