@@ -90,14 +90,19 @@ lines after the H-th, before the next in_sof    dropped                         
 
 A pair with both in_sof and in_eol is a line of one pair. in_ready is low while a line is padded or a frame
 completed. The pair taken in the cycle where in_ready falls, and the one after an early in_sof, wait in the input
-stage without loss. MEASURED_SIZE reports the width of the first line and the number of lines received in the last
-completed frame, before repair.
+stage without loss. GEOM_ERROR is set for every geometry error, even when its GEOM_STATUS bit is already set.
+
+MEASURED_SIZE reports the frame before repair and is taken when the next in_sof arrives, so extra lines count.
+Its width is that of the frame's first line, and its line count includes a line cut short by an early in_sof. A
+frame of 32x12 sent with two extra lines reads 32 and 14.
 
 Registers
 ---------
 
 Addresses are byte addresses on the 12-bit bus. Every access is 32 bits wide, and wstrb selects the bytes written.
-Unmapped addresses read 0 and ignore writes. Every response is OKAY. Bits not listed read 0.
+Unmapped addresses read 0 and ignore writes. Every response is OKAY. Bits not listed read 0. A shadowed register
+reads back the value written, and the core clamps FRAME_SIZE when it loads it (width to 16..3840 with bit 0 cleared,
+height to 8..2160).
 
 Registers marked shadowed are written by software at any time but reach the core only at an in_sof (see the
 UPDATE rule below), so a frame never sees a partial change.
@@ -153,6 +158,9 @@ registers, writes UPDATE = 1, and the core loads all of them at the next in_sof.
 * Writing 1 to UPDATE makes the load pending and marks the set as complete.
 * At each in_sof the core loads every shadowed register if a load is pending, and the pending flag clears.
 
+Writing 0 to UPDATE, and writes to read-only or unmapped addresses, change neither flag. A load started by
+UPDATE also satisfies the reload request left by a core reset (see below).
+
 So a frame sees either all the settings of one update or none of them. Writing FRAME_SIZE or a strength table
 across an in_sof without UPDATE leaves that frame, and the frames after it, on the old settings. Writing more
 registers after UPDATE but before the in_sof cancels the load, and nothing changes until UPDATE is written again.
@@ -170,7 +178,8 @@ event                                  effect
 core_rst_n low (core reset alone)      out_valid falls in the next cycle and in_ready is held low; the pixel
                                        pipeline, histograms, search, lock and frame state are cleared; the core's
                                        copies of the settings return to the defaults. The AXI slave keeps
-                                       answering, and status registers read their reset values.
+                                       answering, status registers read their reset values, and IRQ_STATUS,
+                                       GEOM_STATUS and the register values are kept.
 core_rst_n released                    the histograms are cleared in 256 cycles; a frame whose in_sof is taken
                                        earlier is not accumulated for the search. A reload is requested: at the
                                        next in_sof the core loads the registers if a load is pending, or if no

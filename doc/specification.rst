@@ -115,9 +115,11 @@ The column histogram holds eight bins a word (bin 8k+i in bits [16i+15:16i] of w
 216 words a macro out of 256. Column scores are gathered in registers for one word (four pairs) and then written
 by one read-modify-write. A row's score is summed in a register and added at the end of the line.
 
-A frame is accumulated when SEARCH_EN is set and the histograms are idle and clear at its in_sof. After SEARCH_FRAMES
-accumulated frames (0 counts as 1) the search starts as soon as the last score is written. After each search, and
-after a core reset, a sweep clears both histograms in 256 cycles.
+A frame is accumulated when SEARCH_EN is set and the histograms are idle at its in_sof, which means that no search
+is pending, running or clearing. Frames are accumulated under BYPASS and with DEBLOCK_EN off too, and a frame with
+SEARCH_EN off leaves the count of accumulated frames as it was. After SEARCH_FRAMES accumulated frames (0 counts as
+1) the search starts as soon as the last score is written, with the settings loaded for the last of them. After
+each search, and after a core reset, a sweep clears both histograms in 256 cycles.
 
 Grid search
 -----------
@@ -187,6 +189,17 @@ vertical blanking, and the budget holds down to 160 x 90, the smallest frame for
 reports the length of the last completed search, and the testbench holds it to the budget. An in_sof accepted while
 the search runs aborts it: the lock stays as it was, SEARCH_ABORT is set, and the new frame is not accumulated
 because its time is used to clear the histograms.
+
+Small frames
+~~~~~~~~~~~~
+
+A pitch k times the true one catches ceil(N/k) of the N grid lines of a frame, so its score exceeds the true
+pitch's by the factor k ceil(N/k) / N. At 4K this stays under 1% (N is 270 rows at 8 px), far inside the default
+HARMONIC_MARGIN of 1/16. On a small frame it can reach 1/8 or more: at 160x90 a 6.125 px row grid has 14 or 15
+lines and needs HARMONIC_MARGIN = 3 (1/8) to lock its true pitch. Pitches one or two eighths off the true one can
+also catch the same few lines on a small frame and then win as the smaller pitch (95 for a 12 px grid at 90 rows).
+They mark the same lines inside the frame, so the filtering is the same. Note also that the strength test has no
+floor on T, so a picture with a few stray scores and nothing else can give a strong search.
 
 Lock
 ----
