@@ -1,0 +1,84 @@
+# Solapur-DBF: synthesis and layout up to detailed placement
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD    := build/dbf
+REPORTS  := $(BUILD)/reports
+LOGS     := $(BUILD)/logs
+RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/func.sdc
+
+export FLOW_DIR      := flow
+export RESULTS       := $(BUILD)
+export REPORTS
+export SDC_FUNC
+export SYNTH_NETLIST := $(BUILD)/synth.v
+export NUM_CORES
+
+.PHONY: all synth floorplan place picture check-floorplan early clean FORCE
+all: place
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.def
+place: $(BUILD)/placed.def
+picture: $(REPORTS)/placed.png
+
+# A stage runs again only when the content of its inputs changes. Each stamp holds the hash of
+# those inputs and is rewritten only when the hash moves.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS     := $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC)
+FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/config.mk flow/views.tcl flow/common.tcl flow/floorplan.tcl \
+                    flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SDC_FUNC)
+PLACE_INPUTS     := $(BUILD)/floorplan.def flow/config.mk flow/views.tcl flow/common.tcl flow/scan.tcl \
+                    flow/place.tcl $(SDC_FUNC)
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(BUILD)/place.stamp: $(BUILD)/floorplan.def FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call synthesize,$(DESIGN_NAME),$(SDC_FUNC),$@,$(REPORTS),$(RTL)) > $(LOGS)/synth.log 2>&1 \
+	  || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@if $(call synthesis_log_errors,$(LOGS)/synth.log); then rm $@; exit 1; fi
+
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.stamp
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call layout,flow/floorplan.tcl,$(LOGS)/floorplan.log) > /dev/null 2>&1 \
+	  || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	@if $(call layout_log_errors,$(LOGS)/floorplan.log); then rm $@; exit 1; fi
+
+$(BUILD)/placed.def: $(BUILD)/place.stamp
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call layout,flow/place.tcl,$(LOGS)/place.log) > /dev/null 2>&1 \
+	  || { tail -20 $(LOGS)/place.log; exit 1; }
+	@if $(call layout_log_errors,$(LOGS)/place.log); then rm $@; exit 1; fi
+
+$(REPORTS)/placed.png: $(BUILD)/placed.def flow/views.tcl flow/picture.tcl
+	$(call openroad,flow/picture.tcl,$(LOGS)/picture.log) > /dev/null 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+check-floorplan: $(BUILD)/floorplan.def $(BUILD)/placed.def
+	$(call openroad,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log) \
+	  || { tail -20 $(LOGS)/check_floorplan.log; exit 1; }
+
+early: $(BUILD)/placed.def
+	signoff run signoff/dbf.toml -j $(NUM_CORES) --early $(BUILD)/placed.def
+
+clean:
+	rm -rf $(BUILD) build/signoff/dbf.early

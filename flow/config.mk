@@ -1,0 +1,35 @@
+# Layout settings of dbf, read by make, the flow stages and the floorplan check
+
+export DESIGN_NAME        = dbf
+export PLATFORM           = asap7
+export PLATFORM_DIR       = $(FLOW_HOME)/platforms/asap7
+export ASAP7_USE_VT       = LVT RVT SLVT
+export PLACE_SITE         = asap7sc7p5t
+
+# Cells that neither synthesis nor repair may use: the tiny *xp* and *x1p* sizes, whose pins
+# crowd the tracks, flops that have no scan twin, latches, and clock gates other than the RTL's.
+export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG*
+
+# Floorplan
+export CORE_UTILIZATION   = 52
+export CORE_ASPECT_RATIO  = 0.5
+export MACRO_CHANNEL      = 10
+export MACRO_CHANNEL_MIN  = 8
+export MACRO_PLACE_HALO   = 1.08 1.08
+export CLOCK_GAP          = 16
+
+# Power grid
+export PDN_PIN_LAYER      = M9
+
+# Taps
+export TAP_CELL_NAME      = TAPCELL_ASAP7_75t_R
+export TAPCELL_DISTANCE   = 25
+
+# Routing: M1 carries only the cells' own pins, so signals start on M2.
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export MIN_CLK_ROUTING_LAYER  = M4
+
+# Placement and scan
+export PLACE_DENSITY      = 0.62
+export SCAN_CHAINS        = 16
