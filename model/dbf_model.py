@@ -5,7 +5,7 @@ from dataclasses import dataclass, replace
 
 import numpy as np
 
-SIGMA_COLS = 5
+SIGMA_COLS = 3
 PIXEL_MAX = 1023
 MAX_WIDTH = 3840
 MAX_HEIGHT = 2160

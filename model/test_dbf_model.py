@@ -93,10 +93,10 @@ def test_dering_average_of_equal_values_is_exact():
 def test_dering_window_and_edge_guard():
     luma = np.full((7, 9), 500, np.int64)
     luma[3, 4] = 510
-    out = dbf.dering(luma, sigma=24, edge_thr=96)
+    out = dbf.dering(luma, sigma=24, edge_thr=96, sigma_cols=5)
     assert out[3, 4] == (500 * 24 + 510 + 12) // 25
     luma[3, 5] = 700
-    out = dbf.dering(luma, sigma=24, edge_thr=96)
+    out = dbf.dering(luma, sigma=24, edge_thr=96, sigma_cols=5)
     assert out[3, 4] == 510
     narrow = dbf.dering(luma, sigma=24, edge_thr=1000, sigma_cols=3)
     assert narrow[3, 4] == (500 * 14 + 510 + 7) // 15

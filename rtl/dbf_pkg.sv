@@ -4,7 +4,7 @@ package dbf_pkg;
   localparam int PIX_W       = 10;
   localparam int MAX_WIDTH   = 3840;
   localparam int MAX_HEIGHT  = 2160;
-  localparam int SIGMA_COLS  = 5;
+  localparam int SIGMA_COLS  = 3;
   localparam int FIFO_DEPTH  = 24;
 
   // Settings loaded by the core at in_sof
