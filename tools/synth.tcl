@@ -4,25 +4,26 @@ lassign $argv top sdc netlist reports threads
 set sources [lrange $argv 5 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Slow corner, LVT first, macros last (the first library sets the units)
+# Slow corner, LVT only, macros last (the first library sets the units). Mixed with RVT the
+# mapping came out 91% RVT while the clock was still missed, so RVT is read only for the clock
+# gates that the RTL instantiates. Layout repair may add SLVT later, within its 32% share.
 set libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+foreach group {INVBUF SIMPLE AO OA SEQ} {
+  lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
 }
+lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*]
 lappend libraries $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty {*}$libraries
 
 # Physical views for the wire estimate
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
+foreach vt {L R} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef
 
 # The flow's barred cells, and scan flops, which come only with the scan swap after the floorplan
-set_dont_use [concat $::env(DONT_USE_CELLS) SDF*]
+set_dont_use [concat $::env(DONT_USE_CELLS) SDF* *_ASAP7_75t_R]
 
 set_thread_count $threads
 
