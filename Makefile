@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
+include tools/equiv.mk
 
 BUILD    := build/dbf
 REPORTS  := $(BUILD)/reports
@@ -79,6 +80,49 @@ check-floorplan: $(BUILD)/floorplan.def $(BUILD)/placed.def
 
 early: $(BUILD)/placed.def
 	signoff run signoff/dbf.toml -j $(NUM_CORES) --early $(BUILD)/placed.def
+
+# Equivalence of the placed netlist with the RTL, with scan held off
+EQUIV         := build/equiv
+EQUIV_RUN     := $(EQUIV)/placed
+EQUIV_NETLIST := $(BUILD)/placed.v
+
+# The checker refuses a path through a link, as build/ is, and inputs in its own folder.
+.PHONY: equiv fourstate
+equiv: $(BUILD)/placed.def $(EQUIV)/synth/synth.v | $(EQUIV_RUN)/inputs
+	$(call equivalence_reference,$(DESIGN_NAME),$(EQUIV_RUN)/inputs/ref.v,scan_out,$(RTL)) \
+	  > $(EQUIV_RUN)/ref.log 2>&1 || { tail -20 $(EQUIV_RUN)/ref.log; exit 1; }
+	python3 scripts/drop_ports.py --top $(DESIGN_NAME) --port scan_out $(EQUIV_NETLIST) \
+	  $(EQUIV_RUN)/inputs/placed.v
+	$(file >$(EQUIV_RUN)/job.yaml,$(call equivalence_job,$(DESIGN_NAME)))
+	@cd "$$(realpath $(EQUIV_RUN))" && if $(call equivalence,job.yaml) > run.log 2>&1; then \
+	  $(call equivalence_verdict,run.log); \
+	else \
+	  $(call equivalence_verdict,run.log) || tail -20 run.log; exit 1; \
+	fi
+
+$(EQUIV_RUN)/inputs:
+	mkdir -p $@
+
+# A second synthesis keeps the stages that guide the search. It must give the flow's netlist, or the
+# stages describe another one.
+$(EQUIV)/synth/synth.v: $(BUILD)/synth.v tools/synth_stages.tcl | $(EQUIV_RUN)/inputs
+	@mkdir -p $(@D)
+	@rm -rf $(EQUIV_RUN)/inputs/stages
+	$(call synthesize_stages,$(EQUIV_RUN)/inputs/stages,$(DESIGN_NAME),$(SDC_FUNC),$@,$(@D)/reports,$(RTL)) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cmp -s $@ $(BUILD)/synth.v || { echo "equiv: the second synthesis differs from $(BUILD)/synth.v"; rm $@; exit 1; }
+
+# Four-state power-up of the RTL
+FOURSTATE       := $(EQUIV)/fourstate
+FOURSTATE_FILES := $(RTL) tb/models/icg_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+                   tb/fourstate_tb.sv
+
+fourstate: $(FOURSTATE_FILES)
+	@mkdir -p $(FOURSTATE)
+	@printf '%s\n' $(FOURSTATE_FILES) > $(FOURSTATE)/files.f
+	$(call simulate,$(FOURSTATE)/files.f,,fourstate_tb,1) > $(FOURSTATE)/sim.log 2>&1 \
+	  || { tail -20 $(FOURSTATE)/sim.log; exit 1; }
+	@grep 'fourstate_tb: PASS' $(FOURSTATE)/sim.log
 
 clean:
 	rm -rf $(BUILD) build/signoff/dbf.early
