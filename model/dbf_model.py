@@ -485,9 +485,23 @@ class AxisLock:
         return self.pitch | (self.phase << 8) if self.locked else 0
 
 
+def search_cycles_bound(width, height, low=48, high=192):
+    """Planned length of a search: a scaling pass, then per pitch the words, n/8 and 8 cycles."""
+    total = 0
+    for bins, per_word in ((width, 8), (height, 5)):
+        words = -(-bins // per_word)
+        total += words + sum(words + -(-n // 8) + 8 for n in range(low, high + 1))
+    return total
+
+
 def search_blanking(settings):
-    """Idle cycles after a searched frame that the stimulus grants for the search and the clear sweep."""
-    return 50 * (settings.width + settings.height) + 2 * settings.pairs + 400
+    """Idle cycles after a searched frame that the stimulus grants for the search and the clear sweep.
+
+    The 50 cycles a bin of the specification cover the search down to 160x90. Smaller frames get the
+    planned search length instead, which is longer than 50 cycles a bin there.
+    """
+    budget = max(50 * (settings.width + settings.height), search_cycles_bound(settings.width, settings.height))
+    return budget + 2 * settings.pairs + 400
 
 
 def abort_window(settings):

@@ -611,7 +611,7 @@ def test_search_abort_keeps_the_lock_and_skips_the_frame():
     bins[:, dbf.grid_lines(width, (128, 44))] = 40
     luma, cb, cr = ramp_frame(width, height)
     words = dbf.pack_pairs(luma + np.cumsum(bins, axis=1), cb, cr)
-    blanking = 50 * (width + height) + width + 400
+    blanking = max(50 * (width + height), dbf.search_cycles_bound(width, height)) + width + 400
 
     send_frame(model, words, blanking)
     assert len(model.search_log) == 1 and model.col_lock.candidate_count == 1

@@ -353,7 +353,8 @@ def expect_lock(model, col_grid, row_grid, settings, where, exact=False):
 
 
 def blanking(width, height):
-    return 50 * (width + height) + width + 400
+    budget = max(50 * (width + height), dbf.search_cycles_bound(width, height))
+    return budget + width + 400
 
 
 # Cases
