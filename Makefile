@@ -124,5 +124,21 @@ fourstate: $(FOURSTATE_FILES)
 	  || { tail -20 $(FOURSTATE)/sim.log; exit 1; }
 	@grep 'fourstate_tb: PASS' $(FOURSTATE)/sim.log
 
+# Model, cases and testbench
+.PHONY: model-test cases-check bench ci
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+cases-check:
+	python3 tests/cases/generate.py --check
+
+bench:
+	signoff run signoff/dbf.toml -j $(NUM_CORES) --only lock,design,bench,mutants
+
+# Continuous integration: model and cases, the testbench with its mutants, the flow through placement
+# with its floorplan check, equivalence of the placed netlist, the four-state power-up and the early
+# sign-off of the placed layout
+ci: model-test cases-check fourstate bench check-floorplan equiv early
+
 clean:
 	rm -rf $(BUILD) build/signoff/dbf.early
