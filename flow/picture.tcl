@@ -13,6 +13,6 @@ proc draw_placement {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1600 $::env(REPORTS)/placed.png
+  save_image -width 800 $::env(REPORTS)/placed.png
 }
 gui::show draw_placement false

@@ -1,0 +1,20 @@
+Runs
+====
+
+Every run that decided something has a record here. Figures come from the slow corner (SS, 0.63 V, 100 C) with
+the func constraints, 5% OCV, the 10% macro derate and 28 ps of setup uncertainty. Clocks are ideal until the
+clock tree is built. The SRAM timing rests on the macros' typical-only view, so every slack that crosses an SRAM
+is an estimate.
+
+====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
+run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  DRC    area
+====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
+01    working copy     placement  -500         -58.2      not run     not run   not    64,227 cells, 9,473 um2 at synthesis
+      before 21a5529                                                            run
+02    f0b63e0          placement  +29          0.0        +6 (ideal)  not run   not    66,140 cells, 9,686 um2 at synthesis;
+                                                                                run    71,214 cells placed, 11,149 um2
+====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
+
+* ``01-trial-placement.rst``: first whole-design synthesis and placement; SIGMA_COLS, the Vt choice and the
+  deringing sum follow from it.
+* ``02-lvt-placement.rst``: LVT mapping and the repipelined filter meet 941 ps at placement.
