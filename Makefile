@@ -1,4 +1,4 @@
-# Solapur-DBF: synthesis and layout up to detailed placement
+# Solapur-DBF: synthesis and layout from netlist to GDS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -21,12 +21,16 @@ export SDC_FUNC
 export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES
 
-.PHONY: all synth floorplan place picture check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts route final gds picture check-floorplan clock-report early clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
 place: $(BUILD)/placed.def
+cts: $(BUILD)/cts.def
+route: $(BUILD)/routed.def
+final: $(BUILD)/final.gds
+gds: $(BUILD)/final.gds
 picture: $(REPORTS)/placed.png
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the hash of
@@ -42,6 +46,12 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/config.mk flow/views.tcl flow/common.t
                     flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SDC_FUNC)
 PLACE_INPUTS     := $(BUILD)/floorplan.def flow/config.mk flow/views.tcl flow/common.tcl flow/scan.tcl \
                     flow/place.tcl $(SDC_FUNC)
+LATER_INPUTS     := flow/config.mk flow/corners.tcl flow/common.tcl flow/clocks.tcl $(LAYOUT_SETTINGS) \
+                    $(SDC_FUNC)
+CTS_INPUTS       := $(BUILD)/placed.def flow/cts.tcl $(LATER_INPUTS)
+ROUTE_INPUTS     := $(BUILD)/cts.def flow/route.tcl $(LATER_INPUTS)
+FINISH_INPUTS    := $(BUILD)/routed.def flow/finish.tcl $(LATER_INPUTS)
+GDS_INPUTS       := $(BUILD)/final.def flow/gds.py flow/config.mk
 
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -51,6 +61,18 @@ $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
 
 $(BUILD)/place.stamp: $(BUILD)/floorplan.def FORCE
 	$(call stamp,$(PLACE_INPUTS))
+
+$(BUILD)/cts.stamp: $(BUILD)/placed.def FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(BUILD)/route.stamp: $(BUILD)/cts.def FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(BUILD)/finish.stamp: $(BUILD)/routed.def FORCE
+	$(call stamp,$(FINISH_INPUTS))
+
+$(BUILD)/gds.stamp: $(BUILD)/final.def FORCE
+	$(call stamp,$(GDS_INPUTS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -69,6 +91,35 @@ $(BUILD)/placed.def: $(BUILD)/place.stamp
 	$(call layout,flow/place.tcl,$(LOGS)/place.log) > /dev/null 2>&1 \
 	  || { tail -20 $(LOGS)/place.log; exit 1; }
 	@if $(call layout_log_errors,$(LOGS)/place.log); then rm $@; exit 1; fi
+
+$(BUILD)/cts.def: $(BUILD)/cts.stamp
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call layout,flow/cts.tcl,$(LOGS)/cts.log) > /dev/null 2>&1 \
+	  || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@if $(call layout_log_errors,$(LOGS)/cts.log); then rm $@; exit 1; fi
+
+$(BUILD)/routed.def: $(BUILD)/route.stamp
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call layout,flow/route.tcl,$(LOGS)/route.log) > /dev/null 2>&1 \
+	  || { tail -20 $(LOGS)/route.log; exit 1; }
+	@if $(call layout_log_errors,$(LOGS)/route.log); then rm $@; exit 1; fi
+
+# The final DEF and netlist come from one run, so the netlist has no rule of its own.
+$(BUILD)/final.def: $(BUILD)/finish.stamp
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call layout,flow/finish.tcl,$(LOGS)/finish.log) > /dev/null 2>&1 \
+	  || { tail -20 $(LOGS)/finish.log; exit 1; }
+	@if $(call layout_log_errors,$(LOGS)/finish.log); then rm $@; exit 1; fi
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	$(call gds_merge,flow/gds.py,$(BUILD)/final.def,$@) > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# Insertion delay, skew and SRAM clock timing of the final layout
+clock-report: $(BUILD)/final.def scripts/clock_report.tcl flow/corners.tcl
+	$(call openroad,scripts/clock_report.tcl,$(LOGS)/clock_report.log) > /dev/null 2>&1 \
+	  || { tail -20 $(LOGS)/clock_report.log; exit 1; }
+	@cat $(REPORTS)/clock_report.txt
 
 $(REPORTS)/placed.png: $(BUILD)/placed.def flow/views.tcl flow/picture.tcl
 	$(call openroad,flow/picture.tcl,$(LOGS)/picture.log) > /dev/null 2>&1 \
@@ -142,3 +193,7 @@ ci: model-test cases-check fourstate bench check-floorplan equiv early
 
 clean:
 	rm -rf $(BUILD) build/signoff/dbf.early
+
+# The README's picture, copied from the placement picture
+doc/placed.png: $(REPORTS)/placed.png
+	cp $< $@

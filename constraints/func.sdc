@@ -10,6 +10,18 @@ create_clock -name core_clk -period 941 [get_ports core_clk]
 set axi_clk_pin [get_pins -of_objects [get_nets axi_clk] -filter "direction == output"]
 create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 $axi_clk_pin
 
+# In functional mode the test mux passes the divider alone, but the timer still takes core_clk
+# through the mux's bypass inputs, which would give axi_clk an early latency one divider shorter
+# than its late one. Once the clocks are propagated, core_clk stops at those inputs.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  foreach pin [get_pins -of_objects [get_cells -of_objects $axi_clk_pin] -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      # bypass input of the test mux, unused with test_mode at 0
+      set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] $pin
+    }
+  }
+}
+
 # axi_clk_out, forwarded to the SoC's AXI master
 create_generated_clock -name axi_clk_out -source $axi_clk_pin -master_clock axi_clk -divide_by 1 \
   [get_ports axi_clk_out]

@@ -33,3 +33,27 @@ export MIN_CLK_ROUTING_LAYER  = M4
 # Placement and scan
 export PLACE_DENSITY      = 0.62
 export SCAN_CHAINS        = 16
+
+# Clock tree. The SRAMs are clocked SRAM_CLOCK_LEAD ps ahead of the registers' mean arrival.
+export CTS_BUFFERS        = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW       = 30
+export CTS_WIRE_LAYER     = M5
+export SRAM_CLOCK_LEAD    = 35
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+
+# Timing repair after the tree, in ps
+export SETUP_MARGIN       = 5
+export HOLD_MARGIN        = 5
+
+# Routing. Global routing keeps a quarter of each layer's tracks free for the detailed router,
+# and detailed routing starts only within ROUTE_START_SLACK ps of met timing.
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_START_SLACK  = 20
+
+# Filler cells after routing, in each threshold voltage, which the placer keeps apart
+export FILL_CELLS         = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
+                            FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# Name pattern of the buffers that hold repair adds, for the clock report
+export HOLD_BUFFER_NAMES  = hold*
