@@ -65,7 +65,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=7",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=registers",
+      "+test=geometry",
+      "+test=abort",
+      "+test=small_search",
+      "+test=manual",
+      "+test=bypass",
+      "+test=hysteresis",
+      "+test=lock"
     ]
   },
   "spec": "doc/specification.rst",
