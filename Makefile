@@ -121,6 +121,16 @@ clock-report: $(BUILD)/final.def scripts/clock_report.tcl flow/corners.tcl
 	  || { tail -20 $(LOGS)/clock_report.log; exit 1; }
 	@cat $(REPORTS)/clock_report.txt
 
+# Targets that the sign-off command does not measure, held against the final layout
+.PHONY: check-targets
+TARGETS_DEF      := $(BUILD)/final.def
+FLOORPLAN_REPORT := $(REPORTS)/floorplan.txt
+CLOCK_REPORT     := $(REPORTS)/clock_report.txt
+
+check-targets: clock-report scripts/check_targets.py
+	python3 scripts/check_targets.py --def $(TARGETS_DEF) --floorplan $(FLOORPLAN_REPORT) \
+	  --clock-report $(CLOCK_REPORT) --hold-buffer-names '$(HOLD_BUFFER_NAMES)'
+
 $(REPORTS)/placed.png: $(BUILD)/placed.def flow/views.tcl flow/picture.tcl
 	$(call openroad,flow/picture.tcl,$(LOGS)/picture.log) > /dev/null 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
@@ -190,6 +200,17 @@ bench:
 # with its floorplan check, equivalence of the placed netlist, the four-state power-up and the early
 # sign-off of the placed layout
 ci: model-test cases-check fourstate bench check-floorplan equiv early
+
+# Sign-off: the layout to GDS, then the project's own checks and the sign-off command, in this
+# order. They run with -k so that a failing check still lets the others run and one pass lists
+# every miss.
+.PHONY: signoff signoff-run
+signoff:
+	$(MAKE) final
+	$(MAKE) -k -j1 check-targets fourstate signoff-run
+
+signoff-run:
+	signoff run signoff/dbf.toml -j $(NUM_CORES)
 
 clean:
 	rm -rf $(BUILD) build/signoff/dbf.early

@@ -97,7 +97,7 @@ boundary                               p1          p0          q0          q1   
 =====================================  ==========  ==========  ==========  ==========  ============  ============
 luma column x (between x-1 and x)      Y(x-2,y)    Y(x-1,y)    Y(x,y)      Y(x+1,y)    Y(x,y+1)      Y(x,y-1)
 luma row y (between y-1 and y)         Y(x,y-2)    Y(x,y-1)    Y(x,y)      Y(x,y+1)    Y(x+1,y)      Y(x-1,y)
-chroma column k (between pairs k-1, k) C(k-2,y)    C(k-1,y)    C(k,y)      C(k+1,y)    C(k,y+1)      C(k,y-1)
+chroma column k (pairs k-1 and k)      C(k-2,y)    C(k-1,y)    C(k,y)      C(k+1,y)    C(k,y+1)      C(k,y-1)
 chroma row y at pair k                 C(k,y-2)    C(k,y-1)    C(k,y)      C(k,y+1)    C(k+1,y)      C(k-1,y)
 =====================================  ==========  ==========  ==========  ==========  ============  ============
 

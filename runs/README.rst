@@ -13,8 +13,12 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
       before 21a5529                                                            run
 02    f0b63e0          placement  +29          0.0        +6 (ideal)  not run   not    66,140 cells, 9,686 um2 at synthesis;
                                                                                 run    71,214 cells placed, 11,149 um2
+03    854ddc4          GDS        +27.6        0.0        +23.3 slow  none      0      75,340 cells, 11,655 um2; with
+                                                          +8.4 fast   over             macros 31,548 um2, 56% of the core
+                                                                      tracks
 ====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
 
 * ``01-trial-placement.rst``: first whole-design synthesis and placement; SIGMA_COLS, the Vt choice and the
   deringing sum follow from it.
 * ``02-lvt-placement.rst``: LVT mapping and the repipelined filter meet 941 ps at placement.
+* ``03-routed.rst``: clock tree, routing and GDS, with the clock report.
