@@ -194,9 +194,9 @@ cases-check:
 	python3 tests/cases/generate.py --check
 
 bench:
-	signoff run signoff/dbf.toml -j $(NUM_CORES) --only lock,design,bench,mutants
+	signoff run signoff/dbf.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
 
-# Continuous integration: model and cases, the testbench with its mutants, the flow through placement
+# Continuous integration: model and cases, the testbench with its coverage and mutants, the flow through placement
 # with its floorplan check, equivalence of the placed netlist, the four-state power-up and the early
 # sign-off of the placed layout
 ci: model-test cases-check fourstate bench check-floorplan equiv early

@@ -386,6 +386,15 @@ Signals route on M1 to M7. The grid has M1 and M2 rails, M5 straps (which also c
 M6 and M7 straps, and an M8 and M9 mesh that carries power only. The block's supply pins are its M9 straps. Static
 IR drop must stay within 3% per rail, with the macros counted at 2.0 mW (256x64) and 3.5 mW (256x128), 54 mW in all.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit f0b63e0. Its synthesized standard cells take 9,686 um2, so at 52% starting utilization
+with the macros the core needs 56,440 um2. Rounded to the 2.16 um step at which the 0.27 um rows meet the M4 tracks,
+the core is 336.96 x 168.48 um (56,771 um2, 51.70%) and the die, with margins of 4.32 um at the sides and 2.16 um
+at top and bottom, is 345.60 x 172.80 um (59,720 um2). The flow takes this height from its settings from now on.
+Later RTL changes need a reason from a report, a review or a failing test.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -13,6 +13,9 @@ export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* 
 # Floorplan
 export CORE_UTILIZATION   = 52
 export CORE_ASPECT_RATIO  = 0.5
+# Fixed at RTL freeze from the synthesized area of commit f0b63e0 (9,686 um2 of cells and 19,663 um2 of
+# macros at 52%, rounded to the 2.16 um step): core 336.96 x 168.48 um, die 345.60 x 172.80 um
+export CORE_HEIGHT        = 168.48
 export MACRO_CHANNEL      = 10
 export MACRO_CHANNEL_MIN  = 8
 export MACRO_PLACE_HALO   = 1.08 1.08

@@ -30,7 +30,11 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT_RATIO)
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set step 2.16
-set core_height [expr {$step * round(sqrt($core_target * $aspect) / $step)}]
+if {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne ""} {
+  set core_height $::env(CORE_HEIGHT)
+} else {
+  set core_height [expr {$step * round(sqrt($core_target * $aspect) / $step)}]
+}
 set core_width [expr {$core_height / $aspect}]
 set margin_y $step
 set margin_x [expr {$margin_y / $aspect}]
