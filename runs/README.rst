@@ -22,3 +22,4 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
   deringing sum follow from it.
 * ``02-lvt-placement.rst``: LVT mapping and the repipelined filter meet 941 ps at placement.
 * ``03-routed.rst``: clock tree, routing and GDS, with the clock report.
+* ``04-first-signoff.rst``: the first full sign-off run on the routed layout.

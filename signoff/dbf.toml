@@ -37,3 +37,7 @@ reason = "every access is answered OKAY: unmapped addresses read 0 and ignore wr
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every access is a 32-bit word, so the byte address bits below the word are not decoded"
+
+[[timing.offset]]
+name = ["u_clock_div.q*"]
+reason = "the divider flop is clocked from the root of the core_clk tree on purpose, so that the axi_clk tree behind it reaches its registers about one divider delay after core_clk; it only launches axi_clk and axi_clk_out, whose port timing counts from the axi_clk_out pin"
