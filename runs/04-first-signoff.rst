@@ -8,7 +8,13 @@ undecoded byte address bits listed under ``[[allow]]``, and the bench check foun
 under which nothing failed any more. Both are mended in the configuration (``[[allow]]`` entries with their reasons,
 and no ``tb/pending``).
 
-Results of the checks that had finished when this record was written:
+The verdict was SIGNOFF FAIL, with 23 checks passed and bench, mutants, structure, slack, clocks and record
+failed::
+
+    figures: ... die_area_um2=59720 core_area_um2=56771 cell_area_um2=11658 power_mw=97.733
+             setup_slack_ns=0.032618 hold_slack_ns=-0.016968 ir_drop_pct=1.034 ...
+    SIGNOFF FAIL dbf (not signed off): 23 passed; failed: bench, mutants, structure, slack, clocks, record
+
 
 ===========  ======  ===========================================================================================
 check        result  lines from the report
@@ -40,7 +46,12 @@ power        PASS    3 of 3 items
 gatesim      PASS    24 of 24 items (the bench on the synthesized and the final netlist, from random starts)
 macros       PASS    11 of 11 items
 routing      PASS    6 of 6 items
-ir           PASS    2 of 2 items
+ir           PASS    2 of 2 items, 1.03% (7.2 mV) static drop at 97.7 mW, of which 75.6 mW in the macros
+drc          PASS    3 of 3 items
+mutants      FAIL    24 of 30 caught (80%, bar 85%); control mutants pass; listed in signoff/pending
+goals        PASS    2 of 2 items (pixels_per_cycle 2.0, latency_over_two_lines 11)
+record       ERROR   runs/signoff.csv has no row yet; it needs a run with --record
+levels       N/A     one flat level, so flat timing across a hierarchy does not apply
 antenna      N/A     the kit has no antenna rules
 ===========  ======  ===========================================================================================
 
@@ -51,3 +62,4 @@ Causes and next steps:
   miss by up to 17 ps. The fix is to repair hold with the shift constraints as well, or to add delay cells on those
   inputs by a scripted ECO on the routed database.
 * Mutants stay below the bar (24 of 30 in CI) until directed tests kill the survivors.
+* The next full run, after these fixes, is to be made with --record so that runs/signoff.csv holds its figures.
