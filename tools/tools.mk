@@ -26,5 +26,8 @@ gds_merge = klayout -zz -r $(1) -rd def_file=$(2) -rd gds_file=$(3)
 # Simulation: file list, C model, top, seed
 simulate = poppy sim -f $(1) $(2) --top $(3) --seed $(4)
 
+# Netlist simulation: as simulate, without the timing of the cell models
+simulate_netlist = poppy sim -nospecify -f $(1) $(2) --top $(3) --seed $(4)
+
 # Equivalence: job file
 equivalence = eqcheck --config $(1)
