@@ -185,6 +185,41 @@ fourstate: $(FOURSTATE_FILES)
 	  || { tail -20 $(FOURSTATE)/sim.log; exit 1; }
 	@grep 'fourstate_tb: PASS' $(FOURSTATE)/sim.log
 
+# Scan shift through every chain of the routed netlist
+SCAN         := build/scan
+SCAN_NETLIST := $(BUILD)/final.v
+SCAN_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+                $(PLATFORM_DIR)/verilog/stdcell/empty.v tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+SCAN_TRACE   := python3 scripts/scan_chains.py --models $(SCAN_MODELS)
+
+.PHONY: scan-shift scan-shift-broken
+scan-shift: $(BUILD)/final.def scripts/scan_chains.py tb/scan_shift_tb.sv
+	@mkdir -p $(SCAN)
+	$(SCAN_TRACE) --report $(REPORTS)/scan_chains.txt --summary $(SCAN)/chains.txt --plusargs $(SCAN)/chains.f \
+	  --wrappers $(SCAN)/vt_cells.v --netlist $(SCAN_NETLIST)
+	@printf '%s\n' $(SCAN_MODELS) $(SCAN)/vt_cells.v $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN)/files.f
+	@cat $(SCAN)/chains.f >> $(SCAN)/files.f
+	$(call simulate_netlist,$(SCAN)/files.f,,scan_shift_tb,1) > $(SCAN)/sim.log 2>&1 \
+	  || { tail -20 $(SCAN)/sim.log; exit 1; }
+	@grep -B1 'scan_shift_tb: PASS' $(SCAN)/sim.log
+
+# The same checks on broken inputs, each of which must fail: chain 5 with one flop left out, a
+# missing netlist and a cut one. The simulation runs last, with the chains of the good netlist,
+# so this target ends in its failure.
+scan-shift-broken: $(BUILD)/final.def scripts/scan_chains.py tb/scan_shift_tb.sv
+	@mkdir -p $(SCAN)/broken
+	$(SCAN_TRACE) --plusargs $(SCAN)/broken/chains.f --wrappers $(SCAN)/broken/vt_cells.v \
+	  --break-chain 5 --write $(SCAN)/broken/final.v --netlist $(SCAN_NETLIST)
+	! $(SCAN_TRACE) --report $(REPORTS)/scan_chains.txt --netlist $(SCAN)/broken/final.v
+	! $(SCAN_TRACE) --netlist $(SCAN)/broken/missing.v
+	@head -c 4000000 $(SCAN_NETLIST) > $(SCAN)/broken/cut.v
+	! $(SCAN_TRACE) --netlist $(SCAN)/broken/cut.v
+	@printf '%s\n' $(SCAN_MODELS) $(SCAN)/broken/vt_cells.v $(SCAN)/broken/final.v tb/scan_shift_tb.sv \
+	  > $(SCAN)/broken/files.f
+	@cat $(SCAN)/broken/chains.f >> $(SCAN)/broken/files.f
+	$(call simulate_netlist,$(SCAN)/broken/files.f,,scan_shift_tb,1) > $(SCAN)/broken/sim.log 2>&1 \
+	  || { grep -m 4 'scan_shift_tb:' $(SCAN)/broken/sim.log; grep 'FAIL' $(SCAN)/broken/sim.log; exit 1; }
+
 # Model, cases and testbench
 .PHONY: model-test cases-check bench ci
 model-test:
@@ -207,7 +242,7 @@ ci: model-test cases-check fourstate bench check-floorplan equiv early
 .PHONY: signoff signoff-run
 signoff:
 	$(MAKE) final
-	$(MAKE) -k -j1 check-targets fourstate signoff-run
+	$(MAKE) -k -j1 check-targets scan-shift fourstate signoff-run
 
 signoff-run:
 	signoff run signoff/dbf.toml -j $(NUM_CORES)
