@@ -13,15 +13,17 @@ REPORTS  := $(BUILD)/reports
 LOGS     := $(BUILD)/logs
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
 
 export FLOW_DIR      := flow
 export RESULTS       := $(BUILD)
 export REPORTS
 export SDC_FUNC
+export SDC_SHIFT
 export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES
 
-.PHONY: all synth floorplan place cts route final gds picture check-floorplan clock-report early clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds picture check-floorplan clock-report early clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -29,6 +31,7 @@ floorplan: $(BUILD)/floorplan.def
 place: $(BUILD)/placed.def
 cts: $(BUILD)/cts.def
 route: $(BUILD)/routed.def
+eco: $(BUILD)/eco.def
 final: $(BUILD)/final.gds
 gds: $(BUILD)/final.gds
 picture: $(REPORTS)/placed.png
@@ -50,7 +53,8 @@ LATER_INPUTS     := flow/config.mk flow/corners.tcl flow/common.tcl flow/clocks.
                     $(SDC_FUNC)
 CTS_INPUTS       := $(BUILD)/placed.def flow/cts.tcl $(LATER_INPUTS)
 ROUTE_INPUTS     := $(BUILD)/cts.def flow/route.tcl $(LATER_INPUTS)
-FINISH_INPUTS    := $(BUILD)/routed.def flow/finish.tcl $(LATER_INPUTS)
+ECO_INPUTS       := $(BUILD)/routed.def flow/eco.tcl $(SDC_SHIFT) $(LATER_INPUTS)
+FINISH_INPUTS    := $(BUILD)/eco.def flow/finish.tcl $(LATER_INPUTS)
 GDS_INPUTS       := $(BUILD)/final.def flow/gds.py flow/config.mk
 
 $(BUILD)/synth.stamp: FORCE
@@ -68,7 +72,10 @@ $(BUILD)/cts.stamp: $(BUILD)/placed.def FORCE
 $(BUILD)/route.stamp: $(BUILD)/cts.def FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
-$(BUILD)/finish.stamp: $(BUILD)/routed.def FORCE
+$(BUILD)/eco.stamp: $(BUILD)/routed.def FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(BUILD)/finish.stamp: $(BUILD)/eco.def FORCE
 	$(call stamp,$(FINISH_INPUTS))
 
 $(BUILD)/gds.stamp: $(BUILD)/final.def FORCE
@@ -103,6 +110,13 @@ $(BUILD)/routed.def: $(BUILD)/route.stamp
 	$(call layout,flow/route.tcl,$(LOGS)/route.log) > /dev/null 2>&1 \
 	  || { tail -20 $(LOGS)/route.log; exit 1; }
 	@if $(call layout_log_errors,$(LOGS)/route.log); then rm $@; exit 1; fi
+
+# Hold repair in shift on the routed layout
+$(BUILD)/eco.def: $(BUILD)/eco.stamp
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call layout,flow/eco.tcl,$(LOGS)/eco.log) > /dev/null 2>&1 \
+	  || { tail -20 $(LOGS)/eco.log; exit 1; }
+	@if $(call layout_log_errors,$(LOGS)/eco.log); then rm $@; exit 1; fi
 
 # The final DEF and netlist come from one run, so the netlist has no rule of its own.
 $(BUILD)/final.def: $(BUILD)/finish.stamp
