@@ -130,9 +130,13 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 
 # Insertion delay, skew and SRAM clock timing of the final layout
+# One corner a session, since with both loaded axi_clk takes slow delays at the fast corner.
 clock-report: $(BUILD)/final.def scripts/clock_report.tcl flow/corners.tcl
-	$(call openroad,scripts/clock_report.tcl,$(LOGS)/clock_report.log) > /dev/null 2>&1 \
-	  || { tail -20 $(LOGS)/clock_report.log; exit 1; }
+	for corner in slow fast; do \
+	  SESSION_CORNER=$$corner $(call openroad,scripts/clock_report.tcl,$(LOGS)/clock_report_$$corner.log) \
+	    > /dev/null 2>&1 || { tail -20 $(LOGS)/clock_report_$$corner.log; exit 1; }; \
+	done
+	cat $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt > $(REPORTS)/clock_report.txt
 	@cat $(REPORTS)/clock_report.txt
 
 # Targets that the sign-off command does not measure, held against the final layout
@@ -234,6 +238,25 @@ scan-shift-broken: $(BUILD)/final.def scripts/scan_chains.py tb/scan_shift_tb.sv
 	$(call simulate_netlist,$(SCAN)/broken/files.f,,scan_shift_tb,1) > $(SCAN)/broken/sim.log 2>&1 \
 	  || { grep -m 4 'scan_shift_tb:' $(SCAN)/broken/sim.log; grep 'FAIL' $(SCAN)/broken/sim.log; exit 1; }
 
+# Hand-off views: GDS, abstract, netlist, SDC, the clock report, and Liberty and SPEF at each corner,
+# one corner a session
+.PHONY: handoff
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(BUILD)/final.gds clock-report flow/handoff.tcl flow/corners.tcl scripts/check_handoff.tcl
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(LOGS)
+	for corner in slow fast; do \
+	  SESSION_CORNER=$$corner HANDOFF=$(HANDOFF) $(call layout,flow/handoff.tcl,$(LOGS)/handoff_$$corner.log) \
+	    > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	  if $(call layout_log_errors,$(LOGS)/handoff_$$corner.log); then exit 1; fi; \
+	done
+	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(SDC_FUNC) $(HANDOFF)/$(DESIGN_NAME)_func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF)/$(DESIGN_NAME)_shift.sdc
+	cp $(REPORTS)/clock_report.txt $(HANDOFF)/clock_report.txt
+	HANDOFF=$(HANDOFF) $(call openroad,scripts/check_handoff.tcl,$(LOGS)/check_handoff.log)
+
 # Model, cases and testbench
 .PHONY: model-test cases-check bench ci
 model-test:
@@ -256,7 +279,7 @@ ci: model-test cases-check fourstate bench check-floorplan equiv early
 .PHONY: signoff signoff-run
 signoff:
 	$(MAKE) final
-	$(MAKE) -k -j1 check-targets scan-shift fourstate signoff-run
+	$(MAKE) -k -j1 check-targets scan-shift fourstate handoff signoff-run
 
 signoff-run:
 	signoff run signoff/dbf.toml -j $(NUM_CORES)

@@ -2,7 +2,13 @@
 
 set platform $::env(PLATFORM_DIR)
 
-define_corners slow fast
+# A session may load one corner alone (SESSION_CORNER), since with both loaded a generated clock and
+# the fast views take slow delays up to the divider.
+set corners {slow fast}
+if {[info exists ::env(SESSION_CORNER)]} {
+  set corners $::env(SESSION_CORNER)
+}
+define_corners {*}$corners
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -13,6 +19,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 
 # The macros have a typical view only, which serves both corners under the SDC's wider derate.
 foreach {corner tag} {slow SS fast FF} {
+  if {$corner ni $corners} continue
   foreach vt {LVT RVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
       # The kit has two releases of some fast views. The older one matches the slow views.

@@ -7,12 +7,17 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# Extracted wires at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULTS)/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS)/final.spef
+# One corner a session: with both loaded, axi_clk takes the slow delays up to its divider at the fast
+# corner too.
+if {[llength $corners] != 1} {
+  error "clock report: the session holds the corners {$corners}; set SESSION_CORNER"
 }
+set corner $corners
+
+# Extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS)/final_$corner.spef
+read_spef -corner $corner $::env(RESULTS)/final_$corner.spef
 
 # Rising-edge arrival at a clock pin, midway between early and late, in ps
 proc rise_arrival {pin clock corner} {
@@ -92,7 +97,7 @@ foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
 }
 set port_registers [lsort -unique $port_registers]
 
-set report [open $::env(REPORTS)/clock_report.txt w]
+set report [open $::env(REPORTS)/clock_report_$corner.txt w]
 set core_flops [flop_pins core_clk]
 set axi_flops [flop_pins axi_clk]
 set port_flops {}
@@ -104,30 +109,28 @@ foreach pin $core_flops {
 puts $report [format "core_clk flops %d (port registers %d), axi_clk flops %d, SRAMs %d" \
   [llength $core_flops] [llength $port_flops] [llength $axi_flops] [llength [concat {*}[dict values $groups]]]]
 
-foreach corner {slow fast} {
-  puts $report "\n$corner corner (ps)"
-  puts $report [format "%-28s %8s %8s %8s" "insertion delay" min mean max]
-  set core_times [lmap pin $core_flops {rise_arrival $pin core_clk $corner}]
-  set sram_times {}
-  dict for {group pins} $groups {
-    dict set sram_times $group [lmap pin $pins {rise_arrival $pin core_clk $corner}]
-  }
-  set axi_times [lmap pin $axi_flops {rise_arrival $pin axi_clk $corner}]
-  lassign [stats $core_times] core_min core_mean core_max
-  set core_all [concat $core_times {*}[dict values $sram_times]]
-  puts $report [format "%-28s %8.1f %8.1f %8.1f" "core_clk flops and SRAMs" {*}[stats $core_all]]
-  puts $report [format "%-28s %8.1f %8.1f %8.1f" "core_clk flops" $core_min $core_mean $core_max]
-  puts $report [format "%-28s %8.1f %8.1f %8.1f" "axi_clk flops" {*}[stats $axi_times]]
-  dict for {group times} $sram_times {
-    puts $report [format "%-28s %8.1f %8.1f %8.1f" "SRAM $group" {*}[stats $times]]
-  }
-  puts $report [format "core_clk skew over flops %.1f" [expr {$core_max - $core_min}]]
-  lassign [stats [lmap pin $port_flops {rise_arrival $pin core_clk $corner}]] port_min - port_max
-  puts $report [format "core_clk port registers from %.1f to %.1f" $port_min $port_max]
-  dict for {group times} $sram_times {
-    lassign [stats $times] - mean
-    puts $report [format "SRAM %-10s ahead of the flops' mean by %.1f" $group [expr {$core_mean - $mean}]]
-  }
+puts $report "\n$corner corner (ps)"
+puts $report [format "%-28s %8s %8s %8s" "insertion delay" min mean max]
+set core_times [lmap pin $core_flops {rise_arrival $pin core_clk $corner}]
+set sram_times {}
+dict for {group pins} $groups {
+  dict set sram_times $group [lmap pin $pins {rise_arrival $pin core_clk $corner}]
+}
+set axi_times [lmap pin $axi_flops {rise_arrival $pin axi_clk $corner}]
+lassign [stats $core_times] core_min core_mean core_max
+set core_all [concat $core_times {*}[dict values $sram_times]]
+puts $report [format "%-28s %8.1f %8.1f %8.1f" "core_clk flops and SRAMs" {*}[stats $core_all]]
+puts $report [format "%-28s %8.1f %8.1f %8.1f" "core_clk flops" $core_min $core_mean $core_max]
+puts $report [format "%-28s %8.1f %8.1f %8.1f" "axi_clk flops" {*}[stats $axi_times]]
+dict for {group times} $sram_times {
+  puts $report [format "%-28s %8.1f %8.1f %8.1f" "SRAM $group" {*}[stats $times]]
+}
+puts $report [format "core_clk skew over flops %.1f" [expr {$core_max - $core_min}]]
+lassign [stats [lmap pin $port_flops {rise_arrival $pin core_clk $corner}]] port_min - port_max
+puts $report [format "core_clk port registers from %.1f to %.1f" $port_min $port_max]
+dict for {group times} $sram_times {
+  lassign [stats $times] - mean
+  puts $report [format "SRAM %-10s ahead of the flops' mean by %.1f" $group [expr {$core_mean - $mean}]]
 }
 
 # Hold buffers: the cells that hold repair added, by their name
