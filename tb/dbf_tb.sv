@@ -148,6 +148,7 @@ module dbf_tb;
   bit    core_checks_on = 1'b0;
   bit    axi_checks_on = 1'b0;
   int    core_release_cycle;
+  bit    divider_started = 1'b0;
   int    axi_release_cycle;
   int    mid_core_resets;
   int    mid_axi_resets;
@@ -178,6 +179,13 @@ module dbf_tb;
       $display("BENCH FAIL [%0s] stopped after %0d errors", test_name, errors);
       $finish;
     end
+  endfunction
+
+  // A stalled stream leaves every later step to wait out its own time-out, so the run ends at the first
+  function automatic void stall(input string message);
+    fail(message);
+    $display("BENCH FAIL [%0s] stopped at a stall", test_name);
+    $finish;
   endfunction
 
   function automatic void note(input string message);
@@ -450,11 +458,9 @@ module dbf_tb;
   int exp_index;
   int compare_mode;
   int outputs_counted;
-  int output_mismatches;
   int in_transfers;
   int out_transfers;
   int last_output_cycle;
-  int last_input_cycle;
 
   // Cycle of every input pair of the current frames, tagged with the frame number
   int in_cycle [0:TRACK_MAX-1];
@@ -517,7 +523,6 @@ module dbf_tb;
     int pairs;
     int index;
     in_transfers = in_transfers + 1;
-    last_input_cycle = cycle;
     if (sof) begin
       if (in_frame_open)
         close_frame(in_frame, 1'b0);
@@ -625,7 +630,6 @@ module dbf_tb;
                      c_out_sof, c_out_eol, c_out_data, exp_count));
     end else begin
       if (got !== exp_mem[exp_index]) begin
-        output_mismatches = output_mismatches + 1;
         fail($sformatf("output %0d of %0d: got sof=%b eol=%b data=%010h, expected sof=%b eol=%b data=%010h",
                        exp_index, exp_count, got[41], got[40], got[39:0],
                        exp_mem[exp_index][41], exp_mem[exp_index][40], exp_mem[exp_index][39:0]));
@@ -780,8 +784,8 @@ module dbf_tb;
   endtask
 
   // Write; 'now' starts at once (the caller stands at a drive point), else after the next axi_clk edge
-  task automatic axi_write_full(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strb,
-                                input bit now, output int done_cycle);
+  task automatic engine_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strb,
+                              input bit now, output int done_cycle);
     bit aw_done;
     bit w_done;
     bit got;
@@ -843,13 +847,59 @@ module dbf_tb;
       fail($sformatf("AXI write to %03h: response %b, expected OKAY", address, response));
   endtask
 
+  // One process runs every access, and the tasks below only hand it a request. Verilator copies a
+  // task into each place that calls it, so this keeps the bench small enough to compile quickly.
+  localparam int AXI_WRITE = 1;
+  localparam int AXI_READ  = 2;
+
+  int          axi_request;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [3:0]  request_strb;
+  bit          request_now;
+  logic [31:0] reply_data;
+  int          reply_cycle;
+
+  initial begin
+    axi_request = 0;
+    forever begin
+      wait (axi_request != 0);
+      if (axi_request == AXI_WRITE)
+        engine_write(request_address, request_data, request_strb, request_now, reply_cycle);
+      else
+        engine_read(request_address, request_now, reply_data, reply_cycle);
+      axi_request = 0;
+    end
+  end
+
+  task automatic axi_write_full(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strb,
+                                input bit now, output int done_cycle);
+    request_address = address;
+    request_data = data;
+    request_strb = strb;
+    request_now = now;
+    axi_request = AXI_WRITE;
+    wait (axi_request == 0);
+    done_cycle = reply_cycle;
+  endtask
+
+  task automatic axi_read_full(input logic [11:0] address, input bit now, output logic [31:0] data,
+                               output int ar_cycle);
+    request_address = address;
+    request_now = now;
+    axi_request = AXI_READ;
+    wait (axi_request == 0);
+    data = reply_data;
+    ar_cycle = reply_cycle;
+  endtask
+
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
     int done_cycle;
     axi_write_full(address, data, 4'hF, 1'b0, done_cycle);
   endtask
 
-  task automatic axi_read_full(input logic [11:0] address, input bit now, output logic [31:0] data,
-                               output int ar_cycle);
+  task automatic engine_read(input logic [11:0] address, input bit now, output logic [31:0] data,
+                             output int ar_cycle);
     bit got;
     int waited;
     logic irq_at_request;
@@ -1080,7 +1130,7 @@ module dbf_tb;
       @(posedge core_clk);
       waited = waited + 1;
       if (waited > STALL_LIMIT) begin
-        fail($sformatf("input pair not taken for %0d cycles", STALL_LIMIT));
+        stall($sformatf("input pair not taken for %0d cycles", STALL_LIMIT));
         ok = 1'b0;
         break;
       end
@@ -1148,7 +1198,6 @@ module dbf_tb;
   task automatic core_reset_traffic();
     int step;
     logic [4:0] saved_enable;
-    logic [31:0] data;
     axi_acquire();
     traffic_has_lock = 1'b1;
     step = 0;
@@ -1410,7 +1459,7 @@ module dbf_tb;
         quiet = quiet + 16;
       end
       if (quiet > OUTPUT_WAIT) begin
-        fail($sformatf("only %0d of %0d expected output pairs arrived", exp_index - 1, exp_count));
+        stall($sformatf("only %0d of %0d expected output pairs arrived", exp_index - 1, exp_count));
         break;
       end
     end
@@ -1509,19 +1558,31 @@ module dbf_tb;
   int clear_outcomes;
   int set_outcomes;
   int update_new_first;
-  int update_new_second;
+
+  // Frames built by the bench take their size from these variables rather than from constants, so
+  // that Verilator keeps the loops rolled instead of copying them out at every call
+  int build_pairs;
+  int build_rows;
 
   // Bypass frames: the output is the repaired input, built here
   task automatic bench_frame(input int width, input int height, input int short_row, input int long_row,
                              input int gap);
+    stim_count = 0;
+    exp_count = 0;
+    bench_frame_add(width, height, short_row, long_row, gap, 0);
+  endtask
+
+  // Appends a frame, with a short or a long row if asked and 'extra' whole lines after it
+  task automatic bench_frame_add(input int width, input int height, input int short_row, input int long_row,
+                                 input int gap, input int extra);
     int pairs;
     int length;
     logic [39:0] data;
     logic [39:0] last;
-    pairs = width / 2;
-    stim_count = 0;
-    exp_count = 0;
-    for (int y = 0; y < height; y++) begin
+    build_pairs = width / 2;
+    build_rows = height + extra;
+    pairs = build_pairs;
+    for (int y = 0; y < build_rows; y++) begin
       length = pairs;
       if (y == short_row)
         length = pairs - 3;
@@ -1532,13 +1593,13 @@ module dbf_tb;
         stim_count = stim_count + 1;
         stim_mem[stim_count] = {20'((x == 0 && y > 0) ? gap : 0), 1'b0, 1'b0, 1'(x == 0 && y == 0),
                                 1'(x == length - 1), data};
-        if (x < pairs) begin
+        if (x < pairs && y < height) begin
           exp_count = exp_count + 1;
           exp_mem[exp_count] = {1'(x == 0 && y == 0), 1'(x == pairs - 1), data};
         end
         last = data;
       end
-      for (int x = length; x < pairs; x++) begin
+      for (int x = length; x < pairs && y < height; x++) begin
         exp_count = exp_count + 1;
         exp_mem[exp_count] = {1'b0, 1'(x == pairs - 1), last};
       end
@@ -1850,6 +1911,29 @@ module dbf_tb;
     axi_write(A_IRQ_STATUS, 32'h1F);
     expect_read(A_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS cleared");
 
+    // A short last line followed at once by the next frame, and then by an extra line first
+    axi_release();
+    stim_count = 0;
+    exp_count = 0;
+    bench_frame_add(20, 10, 9, -1, 0, 0);
+    bench_frame_add(20, 10, -1, -1, 0, 0);
+    run_bench_frame();
+    idle_cycles(40);
+    axi_acquire();
+    expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h1, "short last line, then in_sof at once");
+    axi_write(A_GEOM_STATUS, 32'hF);
+    axi_release();
+    stim_count = 0;
+    exp_count = 0;
+    bench_frame_add(20, 10, 9, -1, 0, 1);
+    bench_frame_add(20, 10, -1, -1, 0, 0);
+    run_bench_frame();
+    idle_cycles(40);
+    axi_acquire();
+    expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h9, "short last line, then an extra line at once");
+    axi_write(A_GEOM_STATUS, 32'hF);
+    axi_write(A_IRQ_STATUS, 32'h1F);
+
     // FRAME_DONE cleared around the cycle it is set: a clear well before the set leaves it set,
     // a clear well after removes it, and in between either outcome is allowed
     axi_write(A_IRQ_ENABLE, 32'h1);
@@ -1924,9 +2008,7 @@ module dbf_tb;
       axi_acquire();
       axi_read(A_GEOM_STATUS, data);
       axi_release();
-      if (data === 32'h0)
-        update_new_second = update_new_second + 1;
-      else
+      if (data !== 32'h0)
         fail($sformatf("UPDATE written near an in_sof (offset %0d) was lost: GEOM_STATUS %08h on the next frame",
                        offset, data));
     end
@@ -1937,33 +2019,55 @@ module dbf_tb;
     latency_off = 1'b0;
   endtask
 
-  // Lock rules on bypass frames built here: a flat picture gives a weak search, a checkerboard of
-  // 8-pixel blocks a strong one, and the same checkerboard moved by 4 pixels a strong one elsewhere
+  // Pictures of the lock and search tests, sent as bypass frames. A flat picture gives a weak search, a
+  // checkerboard of 8-pixel blocks a strong one, and the same checkerboard moved by 4 pixels a strong one
+  // elsewhere. A vertical edge at column 14 puts its bin into bucket 112 at every pitch above 112. Shapes
+  // are a flat picture with up to two raised rectangles, which place a few bins of known value.
   localparam int FLAT = 0;
   localparam int BLOCKS = 1;
   localparam int MOVED = 2;
+  localparam int EDGE = 3;
+  localparam int SHAPES = 4;
   localparam int LOCK_WIDTH = 64;
   localparam int LOCK_HEIGHT = 32;
 
-  function automatic logic [9:0] block_luma(input int kind, input int x, input int y);
+  int shape_left   [0:1];
+  int shape_right  [0:1];
+  int shape_top    [0:1];
+  int shape_bottom [0:1];
+  int shape_step   [0:1];
+
+  function automatic logic [9:0] picture_luma(input int kind, input int x, input int y);
     int shift;
+    int value;
     if (kind == FLAT)
       return 10'd512;
+    if (kind == EDGE)
+      return (x < 14) ? 10'd492 : 10'd532;
+    if (kind == SHAPES) begin
+      value = 512;
+      for (int i = 0; i < 2; i++)
+        if (x >= shape_left[i] && x < shape_right[i] && y >= shape_top[i] && y < shape_bottom[i])
+          value = value + shape_step[i];
+      return 10'(value);
+    end
     shift = (kind == MOVED) ? 4 : 0;
     return ((((x + 8 - shift) / 8) + ((y + 8 - shift) / 8)) % 2 == 0) ? 10'd532 : 10'd492;
   endfunction
 
-  task automatic block_frame(input int kind);
+  // Appends a frame, the first pair 'gap' idle cycles after the last one
+  task automatic picture_frame(input int kind, input int width, input int height, input int gap);
     int pairs;
     logic [39:0] data;
-    pairs = LOCK_WIDTH / 2;
-    stim_count = 0;
-    exp_count = 0;
-    for (int y = 0; y < LOCK_HEIGHT; y++) begin
-      for (int x = 0; x < pairs; x++) begin
-        data = {10'd512, block_luma(kind, 2 * x + 1, y), 10'd512, block_luma(kind, 2 * x, y)};
+    build_pairs = width / 2;
+    build_rows = height;
+    pairs = build_pairs;
+    for (int y = 0; y < build_rows; y++) begin
+      for (int x = 0; x < build_pairs; x++) begin
+        data = {10'd512, picture_luma(kind, 2 * x + 1, y), 10'd512, picture_luma(kind, 2 * x, y)};
         stim_count = stim_count + 1;
-        stim_mem[stim_count] = {20'd0, 1'b0, 1'b0, 1'(x == 0 && y == 0), 1'(x == pairs - 1), data};
+        stim_mem[stim_count] = {20'((x == 0 && y == 0) ? gap : 0), 1'b0, 1'b0, 1'(x == 0 && y == 0),
+                                1'(x == pairs - 1), data};
         exp_count = exp_count + 1;
         exp_mem[exp_count] = {1'(x == 0 && y == 0), 1'(x == pairs - 1), data};
       end
@@ -1971,20 +2075,23 @@ module dbf_tb;
   endtask
 
   // One frame, then wait for its search (if any) to end; returns LOCK_STATUS, COL_GRID, ROW_GRID, IRQ_STATUS
-  task automatic lock_step(input int kind, output logic [31:0] status, output logic [31:0] col_grid,
-                           output logic [31:0] row_grid, output logic [31:0] events);
+  task automatic lock_step(input int kind, input int width, input int height, output logic [31:0] status,
+                           output logic [31:0] col_grid, output logic [31:0] row_grid,
+                           output logic [31:0] events);
     int start;
     axi_acquire();
     axi_write(A_IRQ_STATUS, 32'h1F);
     axi_release();
-    block_frame(kind);
+    stim_count = 0;
+    exp_count = 0;
+    picture_frame(kind, width, height, 0);
     run_bench_frame();
     idle_cycles(300);
     start = cycle;
     axi_acquire();
     do begin
       axi_read(A_LOCK_STATUS, status);
-      if (cycle - start > search_budget(LOCK_WIDTH, LOCK_HEIGHT) + 1000) begin
+      if (cycle - start > search_budget(width, height) + 1000) begin
         fail("search of a lock frame does not end");
         break;
       end
@@ -1998,6 +2105,94 @@ module dbf_tb;
     idle_cycles(300);
   endtask
 
+  // Search results worked out by hand, from the first strong search of an axis with LOCK_COUNT = 1. One
+  // row raised by s from column c to the right edge scores only at the column boundary c, with S =
+  // (s - DET_THR + 3) >> 2, and rows raised across the whole width score only at the first of them. A bin
+  // at column x falls into bucket 8x mod n, so with one large bin the peak of pitch n is that bin, and
+  // its phase is the lowest window start that reaches the bucket.
+  //
+  // 1. 16x8, bins 4 at column 6 and 1 at column 1, pitches 120 and 121, HARMONIC_MARGIN 7. Score(120) =
+  //    480 and score(121) = 484 > 480 + (480 >> 7) = 483, so the columns lock at pitch 121, phase 41. It is
+  //    the first search after power-up, so buckets that its start failed to clear would show.
+  // 2. 512x8, rows 6 and 7 raised by 34: row bin 6 is 512 * 8 = 4096, scaled by 1 to 2048, and only the
+  //    second histogram word holds it. The rows lock at pitch 121, phase 41, and the columns stay locked
+  //    after a weak search.
+  // 3. A search of the edge picture over pitches 120..192 is aborted, then 64x32 with a bin 1 at column 1
+  //    and HARMONIC_MARGIN 15, where every larger pitch wins: the columns move to pitch 192, phase 1.
+  localparam int PROBES = 3;
+  localparam int ABORT_GAP = 322;
+
+  int          probe_width   [0:PROBES-1] = '{16, 512, 64};
+  int          probe_height  [0:PROBES-1] = '{8, 8, 32};
+  logic [31:0] probe_range   [0:PROBES-1] = '{32'h0079_0078, 32'h0079_0078, 32'h00C0_0078};
+  logic [31:0] probe_control [0:PROBES-1] = '{32'h0103_1371, 32'h0103_1371, 32'h0103_13F1};
+  int          probe_shapes  [0:2*PROBES-1][0:4] = '{'{6, 16, 2, 3, 18}, '{1, 16, 5, 6, 6},
+                                                     '{0, 512, 6, 8, 34}, '{0, 0, 0, 0, 0},
+                                                     '{1, 64, 13, 14, 6}, '{0, 0, 0, 0, 0}};
+  logic [1:0]  probe_locked  [0:PROBES-1] = '{2'b01, 2'b11, 2'b11};
+  logic [15:0] probe_col     [0:PROBES-1] = '{16'h2979, 16'h2979, 16'h01C0};
+  logic [15:0] probe_row     [0:PROBES-1] = '{16'h0000, 16'h2979, 16'h2979};
+
+  task automatic search_probes();
+    logic [31:0] status;
+    logic [31:0] col_grid;
+    logic [31:0] row_grid;
+    logic [31:0] events;
+    int width;
+    int height;
+
+    $display("dbf_tb: search probes");
+    for (int probe = 0; probe < PROBES; probe++) begin
+      width = probe_width[probe];
+      height = probe_height[probe];
+      for (int i = 0; i < 2; i++) begin
+        shape_left[i] = probe_shapes[2 * probe + i][0];
+        shape_right[i] = probe_shapes[2 * probe + i][1];
+        shape_top[i] = probe_shapes[2 * probe + i][2];
+        shape_bottom[i] = probe_shapes[2 * probe + i][3];
+        shape_step[i] = probe_shapes[2 * probe + i][4];
+      end
+      axi_acquire();
+      axi_write(A_CTRL, 32'hC);
+      axi_write(A_FRAME_SIZE, {4'd0, 12'(height), 4'd0, 12'(width)});
+      axi_write(A_SEARCH_RANGE, probe_range[probe]);
+      axi_write(A_SEARCH_CTRL, probe_control[probe]);
+      axi_write(A_UPDATE, 32'h1);
+      axi_write(A_IRQ_STATUS, 32'h1F);
+      axi_release();
+      wait_after_reset();
+
+      // The gap puts the next in_sof early in the edge picture's search, at a point where bucket 112 is full
+      if (probe == 2) begin
+        stim_count = 0;
+        exp_count = 0;
+        picture_frame(EDGE, width, height, 0);
+        picture_frame(SHAPES, width, height, ABORT_GAP);
+        run_bench_frame();
+        idle_cycles(300);
+        axi_acquire();
+        axi_read(A_IRQ_STATUS, events);
+        axi_release();
+        if (events[2:1] !== 2'b10)
+          fail($sformatf("search probe %0d: IRQ_STATUS %h after the edge picture, expected SEARCH_ABORT alone",
+                         probe, events));
+      end
+
+      lock_step(SHAPES, width, height, status, col_grid, row_grid, events);
+      $display("dbf_tb: search probe %0d: LOCK_STATUS %h COL_GRID %h ROW_GRID %h IRQ_STATUS %h", probe, status,
+               col_grid, row_grid, events);
+      if (status[1:0] !== probe_locked[probe] || col_grid !== {16'd0, probe_col[probe]} ||
+          row_grid !== {16'd0, probe_row[probe]})
+        fail($sformatf("search probe %0d: LOCK_STATUS %h COL_GRID %h ROW_GRID %h, expected %b %h %h", probe,
+                       status, col_grid, row_grid, probe_locked[probe], probe_col[probe], probe_row[probe]));
+      if (events[3:1] !== 3'b101)
+        fail($sformatf("search probe %0d: IRQ_STATUS %h, expected SEARCH_DONE and LOCK_CHANGE", probe, events));
+    end
+
+    // Back to the power-up state for the lock tests
+    both_resets();
+  endtask
+
   task automatic lock_tests();
     logic [31:0] status;
     logic [31:0] col_grid;
@@ -2008,6 +2203,8 @@ module dbf_tb;
     int kinds [0:10] = '{BLOCKS, FLAT, BLOCKS, BLOCKS, MOVED, BLOCKS, MOVED, MOVED, FLAT, FLAT, FLAT};
     logic [1:0] locked [0:10] = '{2'b00, 2'b00, 2'b00, 2'b11, 2'b11, 2'b11, 2'b11, 2'b11, 2'b11, 2'b11, 2'b00};
     bit change [0:10] = '{0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 1};
+
+    search_probes();
 
     $display("dbf_tb: lock tests");
     axi_acquire();
@@ -2020,7 +2217,7 @@ module dbf_tb;
     // A weak search clears the candidate, LOCK_COUNT wins lock, a win of the locked grid clears the
     // candidate again, LOCK_COUNT wins in a row replace the lock, UNLOCK_COUNT weak searches drop it
     for (int step = 0; step < 11; step++) begin
-      lock_step(kinds[step], status, col_grid, row_grid, events);
+      lock_step(kinds[step], LOCK_WIDTH, LOCK_HEIGHT, status, col_grid, row_grid, events);
       $display("dbf_tb: lock step %0d: LOCK_STATUS %h COL_GRID %h ROW_GRID %h IRQ_STATUS %h", step, status,
                col_grid, row_grid, events);
       if (status[1:0] !== locked[step])
@@ -2052,7 +2249,7 @@ module dbf_tb;
     axi_write(A_UPDATE, 32'h1);
     axi_release();
     for (int frame = 1; frame <= 3; frame++) begin
-      lock_step(BLOCKS, status, col_grid, row_grid, events);
+      lock_step(BLOCKS, LOCK_WIDTH, LOCK_HEIGHT, status, col_grid, row_grid, events);
       if (events[1] !== (frame == 3))
         fail($sformatf("SEARCH_FRAMES 3, frame %0d: SEARCH_DONE %b", frame, events[1]));
       if (status[1:0] !== 2'b00)
@@ -2064,7 +2261,7 @@ module dbf_tb;
     axi_write(A_SEARCH_CTRL, 32'h0103_2340);
     axi_write(A_UPDATE, 32'h1);
     axi_release();
-    lock_step(BLOCKS, status, col_grid, row_grid, events);
+    lock_step(BLOCKS, LOCK_WIDTH, LOCK_HEIGHT, status, col_grid, row_grid, events);
     if (events[1] !== 1'b1 || status[1:0] !== 2'b11 || col_grid !== blocks_grid)
       fail($sformatf("SEARCH_FRAMES 0: IRQ_STATUS %h LOCK_STATUS %h COL_GRID %h, expected a search locking %h",
                      events, status, col_grid, blocks_grid));
@@ -2096,6 +2293,8 @@ module dbf_tb;
     core_rst_n = 1'b1;
     core_in_reset = 1'b0;
     core_release_cycle = cycle;
+    @(posedge core_clk);
+    divider_started = 1'b1;
     repeat (2)
       axi_align();
     axi_checks_on = 1'b1;
@@ -2140,7 +2339,6 @@ module dbf_tb;
     compare_mode = COMPARE_EXACT;
     in_transfers = 0;
     out_transfers = 0;
-    output_mismatches = 0;
     in_frame_open = 1'b0;
     out_frame_open = 1'b0;
     next_frame = 0;
@@ -2157,7 +2355,6 @@ module dbf_tb;
     sof_count = 0;
     same_cycle_collisions = 0;
     update_new_first = 0;
-    update_new_second = 0;
     last_write_cycle = 0;
     clear_set_trials = 0;
     clear_outcomes = 0;
@@ -2216,11 +2413,28 @@ module dbf_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog, and axi_clk_out at half the core rate through both resets, once the first core reset
+  // release has started the divider. It restarts at each release, so 16 core cycles hold 7 to 9 rising
+  // edges.
   initial begin
+    int axi_mark;
+    int axi_edges;
+    bit judge;
     #(0.002);
-    while (cycle < watchdog_cycles)
-      @(posedge core_clk);
+    axi_mark = axi_cycle;
+    judge = 1'b0;
+    while (cycle < watchdog_cycles) begin
+      repeat (16)
+        @(posedge core_clk);
+      axi_edges = axi_cycle - axi_mark;
+      axi_mark = axi_cycle;
+      if (judge && (axi_edges < 7 || axi_edges > 9)) begin
+        fail($sformatf("axi_clk_out gave %0d rising edges in 16 core cycles, expected 8", axi_edges));
+        $display("BENCH FAIL [%0s] axi_clk_out", test_name);
+        $finish;
+      end
+      judge = divider_started;
+    end
     fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_cycles));
     $display("BENCH FAIL [%0s] watchdog", test_name);
     $finish;
@@ -2278,9 +2492,13 @@ module dbf_tb;
         fail("no completed search was seen, SEARCH_CYCLES unchecked");
     end
 
-    $display("dbf_tb: %0d cycles, %0d pairs in, %0d out, %0d frames, %0d latency frames (worst %0d), %0d searches checked, %0d aborted, %0d unsure, %0d notes",
-             cycle, in_transfers, out_transfers, next_frame, latency_frames, worst_latency, searches_checked,
-             searches_aborted, searches_unsure, notes);
+    $display("dbf_tb: %0d cycles, %0d pairs in, %0d out, %0d frames, %0d searches checked, %0d aborted, %0d unsure, %0d notes",
+             cycle, in_transfers, out_transfers, next_frame, searches_checked, searches_aborted, searches_unsure, notes);
+    if (latency_frames > 0)
+      $display("dbf_tb: latency over two lines %0d cycles at worst, over %0d frames and %0d pairs", worst_latency,
+               latency_frames, latency_samples);
+    else
+      $display("dbf_tb: no frame measured for latency");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
