@@ -34,7 +34,7 @@ route: $(BUILD)/routed.def
 eco: $(BUILD)/eco.def
 final: $(BUILD)/final.gds
 gds: $(BUILD)/final.gds
-picture: $(REPORTS)/placed.png
+picture: $(REPORTS)/placed.png $(REPORTS)/final.png
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the hash of
 # those inputs and is rewritten only when the hash moves.
@@ -150,8 +150,12 @@ check-targets: clock-report scripts/check_targets.py
 	  --clock-report $(CLOCK_REPORT) --hold-buffer-names '$(HOLD_BUFFER_NAMES)'
 
 $(REPORTS)/placed.png: $(BUILD)/placed.def flow/views.tcl flow/picture.tcl
-	$(call openroad,flow/picture.tcl,$(LOGS)/picture.log) > /dev/null 2>&1 \
-	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIRES=0 $(call openroad,flow/picture.tcl,$(LOGS)/picture.log) \
+	  > /dev/null 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+$(REPORTS)/final.png: $(BUILD)/final.def flow/views.tcl flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIRES=1 $(call openroad,flow/picture.tcl,$(LOGS)/picture_final.log) \
+	  > /dev/null 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
 
 check-floorplan: $(BUILD)/floorplan.def $(BUILD)/placed.def
 	$(call openroad,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log) \
@@ -287,6 +291,6 @@ signoff-run:
 clean:
 	rm -rf $(BUILD) build/signoff/dbf.early
 
-# The README's picture, copied from the placement picture
-doc/placed.png: $(REPORTS)/placed.png
+# The README's picture of the routed layout, copied from the build
+doc/layout.png: $(REPORTS)/final.png
 	cp $< $@

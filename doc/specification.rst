@@ -342,8 +342,10 @@ change, geometry errors) are held for two core cycles, so that the next axi_clk 
 The modes are func and shift. In func, test_mode and scan_en are 0. In shift both are 1, the divider is bypassed so
 that every flop runs on core_clk at 10 ns (100 MHz), and every clock gate is held open through its test enable.
 Scan uses 16 chains balanced to within one flop, stitched by location after global placement. Plain flops are
-swapped for their scan twins (SDFH) after the floorplan. SDFH has only an inverted output, so the chains invert.
-The SRAMs are outside the chains, and the scan ports stand in the RTL with scan_out tied low until insertion.
+swapped for their scan twins (SDFH) after the floorplan. SDFH has only an inverted output, so a chain of an odd
+number of flops inverts its data. The SRAMs are outside the chains, and the scan ports stand in the RTL with
+scan_out tied low until insertion. ``make scan-shift`` traces the chains in the routed netlist and shifts random
+data through all of them at once in simulation, with zero cell delays.
 
 Clock gates (``dbf_clock_gate``, the kit's integrated clock-gating cell with its test enable on test_mode) switch
 each line buffer, the histogram macros, the search engine and the deringing lanes.
