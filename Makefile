@@ -261,6 +261,33 @@ handoff: $(BUILD)/final.gds clock-report flow/handoff.tcl flow/corners.tcl scrip
 	cp $(REPORTS)/clock_report.txt $(HANDOFF)/clock_report.txt
 	HANDOFF=$(HANDOFF) $(call openroad,scripts/check_handoff.tcl,$(LOGS)/check_handoff.log)
 
+# Formal proofs that the two surviving mutants are equivalent, one .sby file a proof
+FORMAL     := build/formal
+FORMAL_SBY := $(wildcard tb/formal/*.sby)
+
+.PHONY: proofs proofs-broken
+proofs:
+	@mkdir -p $(FORMAL)
+	@test -n "$(FORMAL_SBY)" || { echo "proofs: no .sby file in tb/formal"; exit 1; }
+	@failed=0; \
+	for file in $(FORMAL_SBY); do \
+	  name=$$(basename $$file .sby); \
+	  if sby -f -d $(FORMAL)/$$name $$file > $(FORMAL)/$$name.log 2>&1 \
+	     && grep -q '^PASS' $(FORMAL)/$$name/status; then \
+	    grep -h 'DONE' $(FORMAL)/$$name.log; \
+	  else \
+	    echo "proofs: $$name did not pass"; tail -8 $(FORMAL)/$$name.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# The line buffer proof without its environment rule, which must fail
+proofs-broken:
+	@mkdir -p $(FORMAL)
+	sby -f -d $(FORMAL)/line_buffer_without_rule tb/formal/line_buffer.sby without_rule \
+	  > $(FORMAL)/line_buffer_without_rule.log 2>&1 \
+	  || { grep -E 'failed assertion|DONE' $(FORMAL)/line_buffer_without_rule.log; exit 1; }
+
 # Model, cases and testbench
 .PHONY: model-test cases-check bench ci
 model-test:
@@ -275,7 +302,7 @@ bench:
 # Continuous integration: model and cases, the testbench with its coverage and mutants, the flow through placement
 # with its floorplan check, equivalence of the placed netlist, the four-state power-up and the early
 # sign-off of the placed layout
-ci: model-test cases-check fourstate bench check-floorplan equiv early
+ci: model-test cases-check fourstate proofs bench check-floorplan equiv early
 
 # Sign-off: the layout to GDS, then the project's own checks and the sign-off command, in this
 # order. They run with -k so that a failing check still lets the others run and one pass lists
@@ -283,7 +310,7 @@ ci: model-test cases-check fourstate bench check-floorplan equiv early
 .PHONY: signoff signoff-run
 signoff:
 	$(MAKE) final
-	$(MAKE) -k -j1 check-targets scan-shift fourstate handoff signoff-run
+	$(MAKE) -k -j1 check-targets scan-shift fourstate proofs handoff signoff-run
 
 signoff-run:
 	signoff run signoff/dbf.toml -j $(NUM_CORES)
