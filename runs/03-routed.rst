@@ -41,6 +41,12 @@ SRAM groups ahead of the mean flop              39.8 to 48.5 ps  17.3 to 31.4 ps
 hold buffers, share of cell area                2.55%            .                under 10%
 ==============================================  ===============  ===============  ==========
 
+The axi_clk row is wrong. The clock report then loaded both corners in one session, so axi_clk took the slow
+delays up to its divider at the fast corner too and the two corners' figures were mixed. Run 05 times each corner
+in its own session and reads 372.7 ps (slow) and 204.5 ps (fast) on the layout that follows the shift ECO, still
+inside 420 ps. The mean axi_clk flop there trails the mean core_clk flop by 51 ps (slow) and 17 ps (fast), not by
+the 82 ps given at the end of this record.
+
 Hold repair added 3,648 buffers (296.8 um2). The SLVT share is 11.7% of 75,340 standard cells. Not done here: decap cells and metal fill (the platform has no
 fill rules), and the SRAMs' GDS, which the kit lacks, so the macros stay black boxes in the GDS with their LEF pins.
 At the fast corner axi_clk lands 82 ps after core_clk, and hold repair covers those crossings.

@@ -16,6 +16,9 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 03    854ddc4          GDS        +27.6        0.0        +23.3 slow  none      0      75,340 cells, 11,655 um2; with
                                                           +8.4 fast   over             macros 31,548 um2, 56% of the core
                                                                       tracks
+05    c15c966          sign-off   +32.6        0.0        +23.3 slow  none      0      75,823 cells, 11,695 um2; SIGNOFF
+                                                          +3.4 fast                    PASS
+                                                          (shift)
 ====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
 
 * ``01-trial-placement.rst``: first whole-design synthesis and placement; SIGMA_COLS, the Vt choice and the
@@ -23,3 +26,7 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 * ``02-lvt-placement.rst``: LVT mapping and the repipelined filter meet 941 ps at placement.
 * ``03-routed.rst``: clock tree, routing and GDS, with the clock report.
 * ``04-first-signoff.rst``: the first full sign-off run on the routed layout.
+* ``05-signoff-pass.rst``: hold repair in shift by ECO, the sharper testbench and the first passing sign-off run.
+
+``signoff.csv`` is written by the sign-off command (``signoff run signoff/dbf.toml --record``) and holds the main
+figures of run 05, against which later runs are compared.
