@@ -14,6 +14,13 @@ Record is not applicable in a run that writes ``runs/signoff.csv``, and the file
 other items not applicable are the frozen list and the committed views (neither is used), antenna rules (the kit
 has none), hierarchy levels (the block is flat) and planted faults (none are listed).
 
+``make signoff`` was then run as one command on commit f53ef2d (8 threads, 81 minutes with the flow up to date).
+It passed the project's own checks and the hand-off check, and the sign-off command gave the same figures, now with
+the record check held to ``runs/signoff.csv``::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What changed since run 04
 -------------------------
 
