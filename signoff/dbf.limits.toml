@@ -102,3 +102,9 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_over_two_lines"
 max = 20
+
+# Outline fixed at RTL freeze: a 2:1 rectangle at 52% starting utilization of the synthesized
+# cell area and the 24 macros, a die of 345.60 x 172.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 59720
