@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
-and the plan. Each finding below is a case that fails on the plan as first written, with its severity, the fix
-that is now in the specification, and the test or run that covers it. A second review of the plan added the
-findings S1 to S6.
+The plan was reviewed by reading it against the requirements before design work began. Each finding below is a
+case that fails on the plan as first written, with its severity, the fix that is now in the specification, and the
+test or run that covers it. A second reading of the plan added the findings S1 to S6.
 
 .. list-table::
    :header-rows: 1
