@@ -299,6 +299,36 @@ cases-check:
 bench:
 	signoff run signoff/dbf.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
 
+# Two whole 3840x2160 frames against the model, outside CI, in about two minutes, most of them in the
+# generator. FRAME4K_ROWS=64 runs a slice, and FRAME4K_FAULT=1 plants a wrong pixel and a wrong pitch,
+# which must fail.
+.PHONY: frame4k
+FRAME4K        := build/frame4k
+FRAME4K_ROWS   := 2160
+FRAME4K_FRAMES := 2
+FRAME4K_SEED   := 1
+FRAME4K_FAULT  := 0
+FRAME4K_FILES  := $(RTL) tb/models/icg_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+                  tb/dbf_frame4k_tb.sv
+
+frame4k: $(FRAME4K_FILES) tests/cases/generate.py model/dbf_model.py
+	@mkdir -p $(FRAME4K)
+	@rm -f $(FRAME4K)/summary.txt $(FRAME4K)/sim.log
+	python3 tests/cases/generate.py --frame4k $(FRAME4K)/case --seed $(FRAME4K_SEED) --rows $(FRAME4K_ROWS) \
+	  --frames $(FRAME4K_FRAMES) $(if $(filter 1,$(FRAME4K_FAULT)),--fault) > $(FRAME4K)/generate.log 2>&1 \
+	  || { tail -20 $(FRAME4K)/generate.log; exit 1; }
+	@printf '%s\n' $(FRAME4K_FILES) > $(FRAME4K)/files.f
+	@start=$$(date +%s); \
+	$(call simulate,$(FRAME4K)/files.f,+dir=$(FRAME4K)/case,dbf_frame4k_tb,$(FRAME4K_SEED)) > $(FRAME4K)/sim.log 2>&1 \
+	  || echo "frame4k: the simulator exited with $$?" >> $(FRAME4K)/sim.log; \
+	{ echo "frame4k: $(FRAME4K_FRAMES) frames of 3840x$(FRAME4K_ROWS), seed $(FRAME4K_SEED), fault $(FRAME4K_FAULT)," \
+	    "simulated in $$(( $$(date +%s) - start )) s"; \
+	  cat $(FRAME4K)/generate.log; \
+	  grep -E '^(FIGURE|FRAME4K FAIL|frame4k: the simulator|frame4k_tb: (search|frame [0-9]+:|[0-9]+ cycles|PASS|FAIL))' \
+	    $(FRAME4K)/sim.log; } > $(FRAME4K)/summary.txt
+	@cat $(FRAME4K)/summary.txt
+	@grep -q '^frame4k_tb: PASS' $(FRAME4K)/sim.log
+
 # Continuous integration: model and cases, the testbench with its coverage and mutants, the flow through placement
 # with its floorplan check, equivalence of the placed netlist, the four-state power-up and the early
 # sign-off of the placed layout

@@ -532,10 +532,16 @@ class FrameInput:
 
 
 class DbfModel:
-    """Register file, input stage, filters, histograms, search and lock of one block."""
+    """Register file, input stage, filters, histograms, search and lock of one block.
 
-    def __init__(self, sigma_cols=SIGMA_COLS):
+    search_wait(settings) gives the idle cycles after a searched frame by which its search and clear
+    sweep are taken to have ended. A stimulus whose blanking is shorter than search_blanking passes the
+    planned search length here, and the testbench then checks that the search really ended in time.
+    """
+
+    def __init__(self, sigma_cols=SIGMA_COLS, search_wait=search_blanking):
         self.sigma_cols = sigma_cols
+        self.search_wait = search_wait
         self.outputs = []
         self.search_log = []
         self.axi_reset()
@@ -693,7 +699,7 @@ class DbfModel:
         if not self.search_pending:
             return
         self.search_elapsed += cycles
-        if self.search_elapsed >= search_blanking(self.search_settings):
+        if self.search_elapsed >= self.search_wait(self.search_settings):
             self._run_search()
 
     def _start_frame(self):
@@ -717,7 +723,7 @@ class DbfModel:
             if self.timing_uncertain or not low <= self.search_elapsed <= high:
                 raise ModelTimingError(
                     f"in_sof {self.search_elapsed} cycles after a searched frame: search neither "
-                    f"finished ({search_blanking(self.search_settings)}) nor safely aborted ({low}..{high})")
+                    f"finished ({self.search_wait(self.search_settings)}) nor safely aborted ({low}..{high})")
             self._event(SEARCH_ABORT)
             self._clear_histograms()
             aborted = True

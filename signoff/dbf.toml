@@ -41,3 +41,8 @@ reason = "every access is a 32-bit word, so the byte address bits below the word
 [[timing.offset]]
 name = ["u_clock_div.q*"]
 reason = "the divider flop is clocked from the root of the core_clk tree on purpose, so that the axi_clk tree behind it reaches its registers about one divider delay after core_clk; it only launches axi_clk and axi_clk_out, whose port timing counts from the axi_clk_out pin"
+
+# Grid search within 50 cycles per histogram bin (300,000 at 4K), worst over every search of every run
+[[goal]]
+figure = "bench_max_search_cycles_per_bin"
+max = 50

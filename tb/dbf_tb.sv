@@ -1021,6 +1021,13 @@ module dbf_tb;
     return SEARCH_PER_BIN * ((width > 160 ? width : 160) + (height > 90 ? height : 90));
   endfunction
 
+  // Bins of the search figure, where a frame below 160x90 counts as the 160x90 frame, as for the budget
+  function automatic int search_bins(input int width, input int height);
+    return (width > 160 ? width : 160) + (height > 90 ? height : 90);
+  endfunction
+
+  real worst_per_bin;
+
   // Every read of LOCK_STATUS, the watch's own and those of the tests, follows SEARCH_BUSY. A search
   // with an in_sof accepted while it was seen busy was aborted. One with an in_sof between the last
   // busy and the first idle read may have ended either way, so SEARCH_ABORT is read for it.
@@ -1072,6 +1079,7 @@ module dbf_tb;
     logic [31:0] status;
     logic [31:0] cycles_value;
     int budget;
+    real per_bin;
     forever begin
       #(64 * cycle_ns);
       if (!watch_on || !s_axi_aresetn || !core_rst_n)
@@ -1090,6 +1098,9 @@ module dbf_tb;
         axi_read(A_SEARCH_CYCLES, cycles_value);
         budget = search_budget(check_width, check_height);
         searches_checked = searches_checked + 1;
+        per_bin = real'(cycles_value[19:0]) / real'(search_bins(check_width, check_height));
+        if (per_bin > worst_per_bin)
+          worst_per_bin = per_bin;
         $display("dbf_tb: search %0d of %0dx%0d: SEARCH_CYCLES %0d, budget %0d, busy seen for %0d to %0d cycles",
                  searches_checked, check_width, check_height, cycles_value[19:0], budget, check_low, check_high);
         if (cycles_value[31:20] !== 12'd0)
@@ -2322,6 +2333,7 @@ module dbf_tb;
     watch_on = 1'b0;
     abort_is_error = 1'b0;
     searches_checked = 0;
+    worst_per_bin = 0.0;
     searches_aborted = 0;
     busy_seen = 1'b0;
     searches_unsure = 0;
@@ -2491,6 +2503,9 @@ module dbf_tb;
       if (searches_checked == 0)
         fail("no completed search was seen, SEARCH_CYCLES unchecked");
     end
+
+    if (searches_checked > 0)
+      $display("FIGURE search_cycles_per_bin %0.2f", worst_per_bin);
 
     $display("dbf_tb: %0d cycles, %0d pairs in, %0d out, %0d frames, %0d searches checked, %0d aborted, %0d unsure, %0d notes",
              cycle, in_transfers, out_transfers, next_frame, searches_checked, searches_aborted, searches_unsure, notes);

@@ -818,6 +818,117 @@ def case_hysteresis():
     return case
 
 
+# Whole 3840-wide frames for the long run, written at run time under the build folder
+
+FRAME4K_GRIDS = ((77, 45), (75, 30))
+
+
+def planned_search_wait(settings):
+    return dbf.search_cycles_bound(settings.width, settings.height) + 2 * settings.pairs + 400
+
+
+class HexWriter:
+    """A case file written entry by entry, for runs too large to hold as a list."""
+
+    def __init__(self, path, width, count):
+        self.digits = (width + 3) // 4
+        self.count = count
+        self.written = 0
+        self.file = open(path, "w")
+        self.file.write(f"{HEADER}\n{count:0{self.digits}x}\n")
+
+    def add(self, values):
+        values = np.asarray(values, np.uint64).ravel()
+        self.file.write("".join(f"{int(v):0{self.digits}x}\n" for v in values))
+        self.written += len(values)
+
+    def close(self):
+        self.file.close()
+        if self.written != self.count:
+            raise ValueError(f"{self.file.name}: {self.written} entries written, {self.count} announced")
+
+
+def frame4k(folder, seed, height, frames, blanking, fault):
+    """Frames of 3840 x height at full rate, lines back to back, blanking idle cycles after each frame.
+
+    With LOCK_COUNT = 1 every strong search locks its own winner, so the grid registers after a search
+    show that search's pitch and phase. The first frame runs unlocked and the later ones on the lock.
+    With fault, one expected pixel of the last frame and the column pitch of the last search are wrong.
+    """
+    width = dbf.MAX_WIDTH
+    pairs = width // 2
+    col_grid, row_grid = FRAME4K_GRIDS
+    if not 0 < blanking <= IDLE_FIELD_MAX:
+        raise ValueError(f"blanking {blanking} outside the stimulus idle field")
+    folder.mkdir(parents=True, exist_ok=True)
+    model = dbf.DbfModel(search_wait=planned_search_wait)
+    model.begin_phase()
+    regs = [(dbf.FRAME_SIZE, frame_size(width, height)), (dbf.SEARCH_CTRL, search_ctrl(lock=1)),
+            (dbf.IRQ_ENABLE, dbf.SEARCH_DONE | dbf.SEARCH_ABORT), (dbf.UPDATE, 1)]
+    for address, data in regs:
+        model.axi_write(address, data)
+    write_hex(folder / "regs.hex", 44, [a << 32 | d for a, d in regs])
+    write_hex(folder / "frame.hex", 32, [width, height, frames, blanking])
+
+    stim = HexWriter(folder / "stim.hex", 64, frames * height * pairs + 1)
+    expect = HexWriter(folder / "expect.hex", 42, frames * height * pairs)
+    searches = []
+
+    def settle(cycles):
+        model.idle(cycles)
+        while len(searches) < len(model.search_log):
+            col, row = model.search_log[len(searches)]
+            registers = (model.axi_read(dbf.LOCK_STATUS) << 32 | model.axi_read(dbf.COL_GRID) << 16
+                         | model.axi_read(dbf.ROW_GRID))
+            searches.append((col, row, registers))
+
+    for f in range(frames):
+        start = time.time()
+        words = picture(width, height, seed + f, col_grid, row_grid)
+        settle(blanking if f else 0)
+        flags = np.zeros(words.shape, np.uint64)
+        flags[:, -1] |= np.uint64(1 << 40)
+        flags[0, 0] |= np.uint64(1 << 41)
+        if f:
+            flags[0, 0] |= np.uint64(blanking << 44)
+        stim.add(words.astype(np.uint64) | flags)
+        last = pairs - 1
+        for y in range(height):
+            line = words[y].tolist()
+            for p, data in enumerate(line):
+                model.transfer(data, sof=y == 0 and p == 0, eol=p == last)
+        out = model.take_outputs()
+        if len(out) != height * pairs:
+            raise AssertionError(f"frame4k: frame {f} gave {len(out)} output pairs")
+        if fault and f == frames - 1:
+            out = out.copy()
+            out[len(out) // 2 + 7] ^= 1
+        expect.add(out)
+        print(f"frame4k: frame {f} of {width}x{height}, seed {seed + f}, {time.time() - start:.1f} s")
+    settle(blanking)
+    stim.add([blanking << 44 | 1 << 42])
+    stim.close()
+    expect.close()
+
+    if len(searches) != frames:
+        raise AssertionError(f"frame4k: {len(searches)} searches for {frames} frames")
+    lines = []
+    for index, (col, row, registers) in enumerate(searches):
+        for result, axis in ((col, "columns"), (row, "rows")):
+            if not result.strong:
+                raise AssertionError(f"frame4k: search {index} weak on the {axis}")
+        if registers != (3 << 32 | col.phase << 24 | col.pitch << 16 | row.phase << 8 | row.pitch):
+            raise AssertionError(f"frame4k: search {index} did not lock its own winner ({registers:#x})")
+        if height == dbf.MAX_HEIGHT and ((col.pitch, col.phase), (row.pitch, row.phase)) != FRAME4K_GRIDS:
+            raise AssertionError(f"frame4k: search {index} found {col.pitch}/{col.phase} x {row.pitch}/{row.phase}")
+        if fault and index == frames - 1:
+            registers += 1 << 16
+        lines.append(registers)
+        print(f"frame4k: search {index}: columns {col.pitch}/{col.phase} rows {row.pitch}/{row.phase}, "
+              f"LOCK_STATUS {registers >> 32:x} COL_GRID {registers >> 16 & 0xFFFF:04x} ROW_GRID {registers & 0xFFFF:04x}")
+    write_hex(folder / "searches.hex", 40, lines)
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -846,7 +957,22 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--check", action="store_true", help="compare with the files in --out instead of writing")
     parser.add_argument("--phases", action="store_true", help="also list every phase")
+    parser.add_argument("--frame4k", type=pathlib.Path, metavar="DIR",
+                        help="write the long run of whole 3840-wide frames into DIR instead of the cases")
+    parser.add_argument("--seed", type=int, default=1, help="first picture seed of --frame4k")
+    parser.add_argument("--rows", type=int, default=dbf.MAX_HEIGHT, help="frame height of --frame4k")
+    parser.add_argument("--frames", type=int, default=2, help="frames of --frame4k")
+    parser.add_argument("--blanking", type=int, default=300000, help="idle cycles after each --frame4k frame")
+    parser.add_argument("--fault", action="store_true", help="plant a wrong pixel and pitch in --frame4k")
     args = parser.parse_args()
+
+    if args.frame4k:
+        if args.names or args.check:
+            parser.error("--frame4k takes no case names and no --check")
+        if not 8 <= args.rows <= dbf.MAX_HEIGHT or args.frames < 1:
+            parser.error("--rows must lie in 8..2160 and --frames be at least 1")
+        frame4k(args.frame4k, args.seed, args.rows, args.frames, args.blanking, args.fault)
+        return 0
 
     names = args.names or list(CASES)
     unknown = [name for name in names if name not in CASES]
