@@ -26,7 +26,8 @@ proc check_supply_pins {} {
 }
 
 # No endpoint without a check and no clock pin without a clock. A port that carries a generated
-# clock is listed as an endpoint without a delay, and is left out here.
+# clock is listed as an endpoint without a delay, and is left out here, and so are the clock pins of
+# the spare flops, which are tied low.
 proc check_constraints {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -42,7 +43,7 @@ proc check_constraints {} {
   foreach line [split [read $report] \n] {
     if {[regexp {^\s+(\S+)} $line -> name]} {
       set listed 1
-      if {$name ni $clock_ports} {
+      if {$name ni $clock_ports && ![regexp {^spare_\d+_sdfh\w*/CLK$} $name]} {
         puts "constraints: $line"
         incr gaps
       }

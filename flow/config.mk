@@ -37,12 +37,27 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export PLACE_DENSITY      = 0.62
 export SCAN_CHAINS        = 16
 
-# Clock tree. The SRAMs are clocked SRAM_CLOCK_LEAD ps ahead of the registers' mean arrival.
-export CTS_BUFFERS        = BUFx12_ASAP7_75t_L
-export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+# Spare cells for metal-only fixes, placed after the chains are stitched. A group sits at each point
+# of a SPARE_GRID (columns rows) over the core that has room within SPARE_SEARCH um, in
+# SPARE_GROUP_ROWS rows. The 54 groups of 2.39 um2 make about 1% of the cell area.
+export SPARE_GRID         = 9 6
+export SPARE_SEARCH       = 20
+export SPARE_GROUP_ROWS   = 4
+export SPARE_GROUP_CELLS  = SDFHx1_ASAP7_75t_R:3 AO22x1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:3 \
+                            NOR2x1_ASAP7_75t_R:3 INVx2_ASAP7_75t_R:3 BUFx2_ASAP7_75t_R:2 BUFx4_ASAP7_75t_R:1 \
+                            TIELOx1_ASAP7_75t_R:1 TIEHIx1_ASAP7_75t_R:1
+export SPARE_GROUPS       = 54
+
+# Clock tree. The SRAMs are clocked SRAM_CLOCK_LEAD ps ahead of the registers' mean arrival. The
+# branches are balanced on placement estimates, under which the SRAMs come up to 8 ps later against
+# the registers than on extracted wires, so the lead is set a little below the aim of 35 ps.
+# The tree is built in SLVT, which takes about an eighth off each level's delay at the slow corner,
+# and its root is the larger BUFx16f, which also drives the wire up from the port.
+export CTS_BUFFERS        = BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER    = BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW       = 30
 export CTS_WIRE_LAYER     = M5
-export SRAM_CLOCK_LEAD    = 35
+export SRAM_CLOCK_LEAD    = 32
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 
 # Timing repair after the tree, in ps

@@ -4,6 +4,7 @@ set_thread_count $::env(NUM_CORES)
 source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 read_def $::env(RESULTS)/floorplan.def
 set_dont_use $::env(DONT_USE_CELLS)
 read_sdc $::env(SDC_FUNC)
@@ -23,6 +24,9 @@ connect_supplies
 # Global placement, then the chains by the places found
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 scan_stitch $::env(SCAN_CHAINS) $::env(REPORTS)/scan_chains.txt
+
+# Spare cells, fixed and kept out of the chains
+insert_spares
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

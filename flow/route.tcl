@@ -4,7 +4,9 @@ set_thread_count $::env(NUM_CORES)
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clocks.tcl
+source $::env(FLOW_DIR)/spares.tcl
 read_def $::env(RESULTS)/cts.def
+keep_spares
 source $::env(LAYOUT_SETTINGS)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1

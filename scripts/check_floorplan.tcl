@@ -237,6 +237,7 @@ set flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [$master getName]]} {
     incr flops
   } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
@@ -273,6 +274,55 @@ if {$seen != $flops} {
 }
 verdict scan [expr {[llength $bad] == 0 && $spread <= 1}] \
   "$::env(SCAN_CHAINS) chains of [lsort -integer -unique $lengths] flops [expr {[llength $bad] ? "; [join $bad {; }]" : ""}]"
+
+# Spares: SPARE_GROUPS groups of exactly SPARE_GROUP_CELLS, fixed, every input on a tie cell of its
+# own group and no spare flop in a chain
+set expected {}
+foreach entry $::env(SPARE_GROUP_CELLS) {
+  lassign [split $entry :] name count
+  dict incr expected $name $count
+}
+set groups {}
+set counts {}
+set bad {}
+set spare_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  incr spare_count
+  if {![regexp {^spare_(\d+)_} $name -> group]} {
+    lappend bad "$name has no group number"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  dict lappend groups $group $master
+  dict incr counts $group,$master
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend bad "$name is [$inst getPlacementStatus]"
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp "^spare_${group}_tie_(low|high)\$" [$net getName]]} {
+      lappend bad "$name/[[$iterm getMTerm] getName] is not on a tie net of group $group"
+    }
+  }
+}
+if {[dict size $groups] != $::env(SPARE_GROUPS)} {
+  lappend bad "[dict size $groups] groups, not $::env(SPARE_GROUPS)"
+}
+dict for {group masters} $groups {
+  foreach name [lsort -unique [concat $masters [dict keys $expected]]] {
+    set found [expr {[dict exists $counts $group,$name] ? [dict get $counts $group,$name] : 0}]
+    set wanted [expr {[dict exists $expected $name] ? [dict get $expected $name] : 0}]
+    if {$found != $wanted} {
+      lappend bad "group $group has $found $name, not $wanted"
+    }
+  }
+}
+verdict spares [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? "[join [lrange $bad 0 4] {; }][expr {[llength $bad] > 5 ? " and [expr {[llength $bad] - 5}] more" : ""}]" \
+                        : "[dict size $groups] groups, $spare_count cells, fixed and tied off"}]
 
 if {$failures} {
   error "floorplan check: $failures checks failed"

@@ -10,6 +10,7 @@ from pathlib import Path
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\d+\w*_ASAP7_75t_(R|L|SL)$")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL)$")
+SPARE = re.compile(r"^spare_\d+_")
 REPORT_LINE = re.compile(r"^chain (\d+) flops (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\]$")
 
 TOKEN = re.compile(r"""
@@ -330,6 +331,7 @@ class Design:
         self.resolved = resolved
         self.drivers = defaultdict(list)
         self.flops = []
+        self.spares = []
         self.others = []
         self.gates = []
 
@@ -351,7 +353,9 @@ class Design:
                     for bit in bits:
                         if bit not in ("0", "1"):
                             self.drivers[bit].append((instance, pin))
-            if SCAN_FLOP.match(instance.cell):
+            if SCAN_FLOP.match(instance.cell) and SPARE.match(instance.name):
+                self.spares.append(instance)
+            elif SCAN_FLOP.match(instance.cell):
                 self.flops.append(instance)
             elif CLOCK_GATE.match(instance.cell):
                 self.gates.append(instance)
@@ -471,6 +475,8 @@ def check(design, chains, report):
             problems.append(str(error))
             continue
         for flop in flops:
+            if SPARE.match(flop.name):
+                problems.append(f"spare flop {flop.name} is in chain {chain}")
             if flop.name in seen:
                 problems.append(f"flop {flop.name} is in chains {seen[flop.name]} and {chain}")
             seen[flop.name] = chain
@@ -576,7 +582,7 @@ def main():
     lengths = [row[1] for row in rows]
     print(f"scan_chains: {args.netlist}: {args.chains} chains, {sum(lengths)} flops, {min(lengths)} to "
           f"{max(lengths)} a chain, {sum(row[2] for row in rows)} inverted, "
-          f"{len(design.gates)} clock gates on test_mode")
+          f"{len(design.gates)} clock gates on test_mode, {len(design.spares)} spare flops in no chain")
 
     if args.break_chain is not None:
         if not 0 <= args.break_chain < args.chains:
