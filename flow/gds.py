@@ -49,5 +49,8 @@ for path in cell_files:
 for name in sorted(used - with_gds - vias):
     print("gds: %s has no GDS and keeps its LEF view" % name)
 
-layout.write(gds_file)
+# KLayout stamps the library and every cell with the time of writing unless told not to.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print("gds: wrote %s with %d cells" % (gds_file, len(used - vias) + 1))
