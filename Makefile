@@ -48,10 +48,10 @@ SYNTH_INPUTS     := $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC)
 FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/config.mk flow/views.tcl flow/common.tcl flow/floorplan.tcl \
                     flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SDC_FUNC)
 PLACE_INPUTS     := $(BUILD)/floorplan.def flow/config.mk flow/views.tcl flow/common.tcl flow/scan.tcl \
-                    flow/place.tcl $(SDC_FUNC)
-LATER_INPUTS     := flow/config.mk flow/corners.tcl flow/common.tcl flow/clocks.tcl $(LAYOUT_SETTINGS) \
-                    $(SDC_FUNC)
-CTS_INPUTS       := $(BUILD)/placed.def flow/cts.tcl $(LATER_INPUTS)
+                    flow/spares.tcl flow/place.tcl $(SDC_FUNC)
+LATER_INPUTS     := flow/config.mk flow/corners.tcl flow/common.tcl flow/clocks.tcl flow/spares.tcl \
+                    $(LAYOUT_SETTINGS) $(SDC_FUNC)
+CTS_INPUTS       := $(BUILD)/placed.def flow/cts.tcl flow/cts_repair.tcl $(LATER_INPUTS)
 ROUTE_INPUTS     := $(BUILD)/cts.def flow/route.tcl $(LATER_INPUTS)
 ECO_INPUTS       := $(BUILD)/routed.def flow/eco.tcl $(SDC_SHIFT) $(LATER_INPUTS)
 FINISH_INPUTS    := $(BUILD)/eco.def flow/finish.tcl $(LATER_INPUTS)
@@ -99,11 +99,15 @@ $(BUILD)/placed.def: $(BUILD)/place.stamp
 	  || { tail -20 $(LOGS)/place.log; exit 1; }
 	@if $(call layout_log_errors,$(LOGS)/place.log); then rm $@; exit 1; fi
 
+# The tree is built and balanced with the slow corner alone, then repaired at both corners.
 $(BUILD)/cts.def: $(BUILD)/cts.stamp
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(call layout,flow/cts.tcl,$(LOGS)/cts.log) > /dev/null 2>&1 \
+	SESSION_CORNER=slow $(call layout,flow/cts.tcl,$(LOGS)/cts.log) > /dev/null 2>&1 \
 	  || { tail -20 $(LOGS)/cts.log; exit 1; }
-	@if $(call layout_log_errors,$(LOGS)/cts.log); then rm $@; exit 1; fi
+	@if $(call layout_log_errors,$(LOGS)/cts.log); then exit 1; fi
+	$(call layout,flow/cts_repair.tcl,$(LOGS)/cts_repair.log) > /dev/null 2>&1 \
+	  || { tail -20 $(LOGS)/cts_repair.log; exit 1; }
+	@if $(call layout_log_errors,$(LOGS)/cts_repair.log); then rm $@; exit 1; fi
 
 $(BUILD)/routed.def: $(BUILD)/route.stamp
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -138,6 +142,38 @@ clock-report: $(BUILD)/final.def scripts/clock_report.tcl flow/corners.tcl
 	done
 	cat $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt > $(REPORTS)/clock_report.txt
 	@cat $(REPORTS)/clock_report.txt
+
+# Crosstalk and the worst paths of the final layout, one corner a session. Both read the final DEF
+# and the extracted SPEF that make final and make clock-report leave in $(BUILD), and do not
+# rebuild them, so that a copied layout can be timed in a folder of its own.
+.PHONY: coupling worst-paths
+COUPLING_CURE_DELTA := 10
+
+coupling: tools/coupling.tcl flow/corners.tcl
+	@mkdir -p $(LOGS) $(REPORTS)
+	for run in slow:func slow:shift fast:func fast:shift; do \
+	  corner=$${run%:*}; mode=$${run#*:}; \
+	  SESSION_CORNER=$$corner TIMING_MODE=$$mode CURE_DELTA=$(COUPLING_CURE_DELTA) \
+	    $(call layout,tools/coupling.tcl,$(LOGS)/coupling_$${corner}_$$mode.log) > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/coupling_$${corner}_$$mode.log; exit 1; }; \
+	done
+	cat $(REPORTS)/coupling_slow_func.txt $(REPORTS)/coupling_slow_shift.txt $(REPORTS)/coupling_fast_func.txt \
+	  $(REPORTS)/coupling_fast_shift.txt > $(REPORTS)/coupling.txt
+	@cat $(REPORTS)/coupling.txt
+
+# The sessions are independent, so make -j runs them side by side.
+WORST_PATHS_RUNS := slow_func fast_func fast_shift slow_shift
+
+worst-paths: $(WORST_PATHS_RUNS:%=$(REPORTS)/worst_paths_%.txt)
+	cat $^ > $(REPORTS)/worst_paths.txt
+	@cat $(REPORTS)/worst_paths.txt
+
+# The open layout tool prints a script's error on its output and not in its log.
+$(REPORTS)/worst_paths_%.txt: scripts/worst_paths.tcl flow/corners.tcl FORCE
+	@mkdir -p $(LOGS)
+	SESSION_CORNER=$(word 1,$(subst _, ,$*)) TIMING_MODE=$(word 2,$(subst _, ,$*)) \
+	  $(call openroad,scripts/worst_paths.tcl,$(LOGS)/worst_paths_$*.log) > $(LOGS)/worst_paths_$*.out 2>&1 \
+	  || { tail -3 $(LOGS)/worst_paths_$*.out; exit 1; }
 
 # Targets that the sign-off command does not measure, held against the final layout
 .PHONY: check-targets
@@ -242,24 +278,111 @@ scan-shift-broken: $(BUILD)/final.def scripts/scan_chains.py tb/scan_shift_tb.sv
 	$(call simulate_netlist,$(SCAN)/broken/files.f,,scan_shift_tb,1) > $(SCAN)/broken/sim.log 2>&1 \
 	  || { grep -m 4 'scan_shift_tb:' $(SCAN)/broken/sim.log; grep 'FAIL' $(SCAN)/broken/sim.log; exit 1; }
 
-# Hand-off views: GDS, abstract, netlist, SDC, the clock report, and Liberty and SPEF at each corner,
-# one corner a session
-.PHONY: handoff
-HANDOFF := $(BUILD)/handoff
+# Spare cells of the final layout by group, checked against where placement fixed them
+.PHONY: spares
+SPARE_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-handoff: $(BUILD)/final.gds clock-report flow/handoff.tcl flow/corners.tcl scripts/check_handoff.tcl
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF) $(LOGS)
+spares: $(BUILD)/final.def $(BUILD)/placed.def scripts/spare_list.py
+	python3 scripts/spare_list.py --def $(BUILD)/final.def --placed $(BUILD)/placed.def --lef $(SPARE_LEFS) \
+	  --cells '$(SPARE_GROUP_CELLS)' --groups $(SPARE_GROUPS) --report $(REPORTS)/spares.txt
+
+# Hand-off views: GDS, abstract, netlist, SDC, the clock report, the spare cells, and Liberty and SPEF at
+# each corner, one corner a session
+.PHONY: handoff handoff-renew handoff-broken
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_TIMING := $(BUILD)/handoff_timing
+HANDOFF_VIEWS  := $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME)_func.sdc \
+                  $(DESIGN_NAME)_shift.sdc clock_report.txt
+HANDOFF_LARGE  := $(DESIGN_NAME).gds $(DESIGN_NAME).def $(DESIGN_NAME).v $(DESIGN_NAME)_slow.spef \
+                  $(DESIGN_NAME)_fast.spef
+# Committed files that the layout and its large views are built from
+HANDOFF_INPUTS := $(RTL) design.json tools/synth.tcl tools/tools.mk $(LAYOUT_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+                  $(wildcard flow/*.tcl flow/*.py) flow/config.mk
+
+# Slack of one SDC at one corner, one session each on the clock report's extracted wires: MODE_CORNER_KIND,
+# SDC, extra variables
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff_timing = SESSION_CORNER=$(call handoff_corner,$(1)) TIMING_SDC=$(2) $(3) \
+  SPEF=$(RESULTS)/final_$(call handoff_corner,$(1)).spef TABLE=$(HANDOFF_TIMING)/$(1).txt \
+  $(call openroad,scripts/handoff_timing.tcl,$(LOGS)/handoff_timing_$(1).log) > /dev/null 2>&1 \
+  || { tail -20 $(LOGS)/handoff_timing_$(1).log; exit 1; }; \
+  if $(call layout_log_errors,$(LOGS)/handoff_timing_$(1).log); then exit 1; fi
+
+HANDOFF_PROJECT := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_TIMING)/$(mode)_$(corner)_project.txt))
+HANDOFF_CHECKED := $(HANDOFF_PROJECT:_project.txt=_handoff.txt)
+
+$(HANDOFF_TIMING)/%_project.txt:
+	$(call handoff_timing,$*_project,constraints/$(firstword $(subst _, ,$*)).sdc,REFERENCES=$(HANDOFF_TIMING)/$*.references)
+
+$(HANDOFF_TIMING)/%_handoff.txt:
+	$(call handoff_timing,$*_handoff,$(HANDOFF)/$(DESIGN_NAME)_$(firstword $(subst _, ,$*)).sdc)
+
+handoff: $(BUILD)/final.gds clock-report spares flow/handoff.tcl flow/corners.tcl scripts/check_handoff.tcl \
+         scripts/handoff_timing.tcl scripts/write_handoff_sdc.tcl scripts/compare_slacks.py scripts/handoff_views.py
+	rm -rf $(HANDOFF) $(HANDOFF_TIMING)
+	mkdir -p $(HANDOFF) $(HANDOFF_TIMING) $(LOGS)
 	for corner in slow fast; do \
 	  SESSION_CORNER=$$corner HANDOFF=$(HANDOFF) $(call layout,flow/handoff.tcl,$(LOGS)/handoff_$$corner.log) \
 	    > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
 	  if $(call layout_log_errors,$(LOGS)/handoff_$$corner.log); then exit 1; fi; \
 	done
+	@# SDCs with the port budgets' references written out, from one session a mode and corner. The
+	@# sessions run side by side with a thread each.
+	$(MAKE) --no-print-directory -j $(NUM_CORES) BUILD=$(BUILD) NUM_CORES=1 $(HANDOFF_PROJECT)
+	for mode in func shift; do \
+	  tclsh scripts/write_handoff_sdc.tcl constraints/$$mode.sdc $(HANDOFF_TIMING)/$${mode}_slow.references \
+	    $(HANDOFF_TIMING)/$${mode}_fast.references $(HANDOFF)/$(DESIGN_NAME)_$$mode.sdc; \
+	done
+	@# Setup at SS and hold at FF under the hand-off SDCs, within 1 ps of the project's
+	$(MAKE) --no-print-directory -j $(NUM_CORES) BUILD=$(BUILD) NUM_CORES=1 $(HANDOFF_CHECKED)
+	failed=0; \
+	for run in $(notdir $(HANDOFF_PROJECT:_project.txt=)); do \
+	  python3 scripts/compare_slacks.py --label $$run $(HANDOFF_TIMING)/$${run}_project.txt \
+	    $(HANDOFF_TIMING)/$${run}_handoff.txt | tee -a $(HANDOFF_TIMING)/summary.txt || failed=1; \
+	done; \
+	exit $$failed
 	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN_NAME).gds
-	cp $(SDC_FUNC) $(HANDOFF)/$(DESIGN_NAME)_func.sdc
-	cp $(SDC_SHIFT) $(HANDOFF)/$(DESIGN_NAME)_shift.sdc
+	cp $(BUILD)/final.def $(HANDOFF)/$(DESIGN_NAME).def
 	cp $(REPORTS)/clock_report.txt $(HANDOFF)/clock_report.txt
+	@# The spare-cell list comes with the layouts that have spares
+	if [ -f $(REPORTS)/spares.txt ]; then cp $(REPORTS)/spares.txt $(HANDOFF)/spares.txt; \
+	else echo "handoff: no $(REPORTS)/spares.txt, so the package has no spare-cell list"; fi
+	python3 scripts/handoff_views.py header $(addprefix $(HANDOFF)/,$(filter-out %.sdc,$(HANDOFF_VIEWS))) \
+	  $$(ls $(HANDOFF)/spares.txt 2> /dev/null)
 	HANDOFF=$(HANDOFF) $(call openroad,scripts/check_handoff.tcl,$(LOGS)/check_handoff.log)
+	python3 scripts/handoff_views.py sums --out $(HANDOFF)/SHA256SUMS --committed handoff/SHA256SUMS \
+	  $(addprefix $(HANDOFF)/,$(HANDOFF_LARGE)) --inputs $(HANDOFF_INPUTS)
+
+# The hand-off checks on broken inputs, each of which must fail: one input budget of the func SDC 5 ps
+# later, a large view whose sum moved, committed sums of other layout inputs, and a view that holds a path.
+# Run after make handoff.
+HANDOFF_BROKEN := $(HANDOFF_TIMING)/broken
+
+handoff-broken:
+	test -f $(HANDOFF)/SHA256SUMS || { echo "handoff-broken: run make handoff first"; exit 1; }
+	rm -rf $(HANDOFF_BROKEN)
+	mkdir -p $(HANDOFF_BROKEN)
+	sed 's/-max \[expr {612 + /-max [expr {617 + /' $(HANDOFF)/$(DESIGN_NAME)_func.sdc \
+	  > $(HANDOFF_BROKEN)/$(DESIGN_NAME)_func.sdc
+	! cmp -s $(HANDOFF)/$(DESIGN_NAME)_func.sdc $(HANDOFF_BROKEN)/$(DESIGN_NAME)_func.sdc
+	$(call handoff_timing,func_slow_broken,$(HANDOFF_BROKEN)/$(DESIGN_NAME)_func.sdc)
+	! python3 scripts/compare_slacks.py --label func_slow $(HANDOFF_TIMING)/func_slow_project.txt \
+	  $(HANDOFF_TIMING)/func_slow_broken.txt | tail -4
+	sed '3s/^[0-9a-f]/0/; 3s/^0\([0-9a-f]\)/1\1/' $(HANDOFF)/SHA256SUMS > $(HANDOFF_BROKEN)/SHA256SUMS
+	! python3 scripts/handoff_views.py sums --out $(HANDOFF_BROKEN)/built.sums --committed $(HANDOFF_BROKEN)/SHA256SUMS \
+	  $(addprefix $(HANDOFF)/,$(HANDOFF_LARGE)) --inputs $(HANDOFF_INPUTS)
+	sed 's/^# layout inputs .*/# layout inputs $(shell printf "%064d" 0)/' $(HANDOFF)/SHA256SUMS > $(HANDOFF_BROKEN)/SHA256SUMS
+	! python3 scripts/handoff_views.py sums --out $(HANDOFF_BROKEN)/built.sums --committed $(HANDOFF_BROKEN)/SHA256SUMS \
+	  $(addprefix $(HANDOFF)/,$(HANDOFF_LARGE)) --inputs $(HANDOFF_INPUTS)
+	sed '5s|$$| /* written in /tmp/dbf */|' $(HANDOFF)/$(DESIGN_NAME).lef > $(HANDOFF_BROKEN)/$(DESIGN_NAME).lef
+	! python3 scripts/handoff_views.py header $(HANDOFF_BROKEN)/$(DESIGN_NAME).lef
+
+# After a legitimate change of the layout: the built views and their sums become the committed ones
+handoff-renew:
+	test -f $(HANDOFF)/SHA256SUMS || { echo "handoff-renew: run make handoff first"; exit 1; }
+	mkdir -p handoff
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS) SHA256SUMS) $$(ls $(HANDOFF)/spares.txt 2> /dev/null) handoff/
 
 # Formal proofs that the two surviving mutants are equivalent, one .sby file a proof
 FORMAL     := build/formal
@@ -338,12 +461,17 @@ ci: model-test cases-check fourstate proofs bench check-floorplan equiv early
 # order. They run with -k so that a failing check still lets the others run and one pass lists
 # every miss.
 .PHONY: signoff signoff-run
+# The layout runs at the pinned NUM_CORES, since its results repeat exactly only at a fixed thread count,
+# and the sign-off command takes SIGNOFF_CORES. SIGNOFF_ARGS passes --release or --record.
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
+
 signoff:
 	$(MAKE) final
-	$(MAKE) -k -j1 check-targets scan-shift fourstate proofs handoff signoff-run
+	$(MAKE) -k -j1 check-targets scan-shift fourstate proofs equiv handoff frame4k signoff-run
 
 signoff-run:
-	signoff run signoff/dbf.toml -j $(NUM_CORES)
+	signoff run signoff/dbf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD) build/signoff/dbf.early

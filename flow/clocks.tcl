@@ -88,12 +88,27 @@ proc mean_arrival {pins} {
 # from the measure command, lies within the tolerance of the target at the slow corner. A branch
 # that comes late takes its clock from the input net of a tree buffer further up, and one that
 # comes early gets delay buffers before its head.
-proc balance_branch {head pin_name measure target tolerance report} {
+proc balance_branch {head pin_name measure target tolerance report {off_root 0}} {
+  set step 18.0
+  set trimmed 0
   for {set round 0} {$round < 6} {incr round} {
     set arrival [{*}$measure]
     set late [expr {$arrival - $target}]
     puts $report [format "%s round %d: %.1f ps, %+.1f ps off the target" [$head getName] $round $arrival $late]
     if {abs($late) <= $tolerance || $round == 5} {
+      return
+    }
+    # A branch that a delay buffer has just taken a little past the target stays there. Extracted
+    # wires put the SRAMs further ahead than the estimate does, so late is the better side to miss.
+    if {$trimmed && $late > 0 && $late <= 2 * $tolerance} {
+      puts $report "  kept late after the delay buffer"
+      return
+    }
+    set trimmed 0
+    # A delay buffer that would land further off than the branch is now is left out, so that a
+    # branch cannot swing between a buffer and a move up the tree.
+    if {$late < 0 && abs($late + $step) >= abs($late)} {
+      puts $report [format "  left %.1f ps early: a delay buffer adds about %.1f ps" [expr {-$late}] $step]
       return
     }
     set clock_pin [$head findITerm $pin_name]
@@ -107,6 +122,8 @@ proc balance_branch {head pin_name measure target tolerance report} {
         # The port's own net stays as it is: a load there slows the whole tree.
         set upper [[$driver findITerm A] getNet]
         if {[driver_of $upper] eq ""} break
+        # Only the divider may hang on the root buffer's net. A gate's wire there slows the whole tree.
+        if {$off_root && [driver_of [[[driver_of $upper] findITerm A] getNet]] eq ""} break
         set net $upper
         set moved 1
         if {$here - [rise_arrival [get_pins [$driver getName]/A] slow] >= $late - $tolerance} break
@@ -115,40 +132,90 @@ proc balance_branch {head pin_name measure target tolerance report} {
         puts $report "  no tree buffer further up"
         return
       }
+      set old_net [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $net
       puts $report "  clock input moved to [$net getName]"
+      remove_idle_delay_buffer $old_net $report
     } else {
       set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
         -load_pins [get_pins [$head getName]/$pin_name] -buffer_name clock_delay -net_name clock_delay]
       puts $report "  delay buffer [get_full_name $buffer] before the clock input"
+      estimate_parasitics -placement
+      set step [expr {max(5.0, [{*}$measure] - $arrival)}]
+      set trimmed 1
+      continue
     }
     estimate_parasitics -placement
+  }
+}
+
+# A delay buffer that a branch has left drives nothing. It goes, with any delay buffers before it
+# that drove only it.
+proc remove_idle_delay_buffer {net report} {
+  while {[llength [$net getITerms]] == 1} {
+    set buffer [driver_of $net]
+    if {$buffer eq "" || ![string match clock_delay* [$buffer getName]]} return
+    set input [[$buffer findITerm A] getNet]
+    puts $report "  delay buffer [$buffer getName] removed"
+    odb::dbInst_destroy $buffer
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    set net $input
   }
 }
 
 # The divider of axi_clk goes where axi_clk's registers meet core_clk's, so that paths between the
 # two clocks see no skew. The SRAMs sit behind clock gates of their own, which then go where the
 # SRAMs come the given lead ahead of the registers.
+#
+# A gate whose clock input moves up the tree hangs its wire on an upper net, which slows every
+# register below that net, so the registers' mean moves with each pass. The passes repeat until the
+# mean holds still and every branch is within the tolerance of its target.
 proc balance_clock_branches {lead report_file} {
   set report [open $report_file w]
-  set tolerance 10
-
-  set registers [mean_clock_arrival core_clk slow]
-  puts $report [format "core_clk registers' mean %.1f ps" $registers]
-  balance_branch [divider_of axi_clk] CLK [list mean_clock_arrival axi_clk slow] $registers $tolerance $report
-
-  set registers [mean_clock_arrival core_clk slow]
-  set target [expr {$registers - $lead}]
-  puts $report [format "core_clk registers' mean %.1f ps, target for the SRAMs %.1f ps" $registers $target]
+  set tolerance 6
+  set divider [divider_of axi_clk]
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       dict lappend gates [gate_of_macro $inst] [get_pins [$inst getName]/clk]
     }
   }
-  dict for {gate pins} $gates {
-    balance_branch $gate CLK [list mean_arrival $pins] $target $tolerance $report
+
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set registers [mean_clock_arrival core_clk slow]
+    puts $report [format "pass %d: core_clk registers' mean %.1f ps" $pass $registers]
+    balance_branch $divider CLK [list mean_clock_arrival axi_clk slow] $registers $tolerance $report
+
+    # A divider that is still late at the top of the tree takes the strongest SLVT flop of its kind,
+    # because its clock-to-output delay lies on the whole of axi_clk.
+    set late [expr {[mean_clock_arrival axi_clk slow] - $registers}]
+    set master [[$divider getMaster] getName]
+    if {$late > $tolerance && ![string match *x4_ASAP7_75t_SL $master]} {
+      set faster [regsub {x[0-9]+_ASAP7_75t_[A-Z]+$} $master x4_ASAP7_75t_SL]
+      replace_cell [get_cells [$divider getName]] [get_lib_cells */$faster]
+      puts $report [format "%s %+.1f ps off the target, %s becomes %s" [$divider getName] $late $master $faster]
+      estimate_parasitics -placement
+      balance_branch $divider CLK [list mean_clock_arrival axi_clk slow] $registers $tolerance $report
+    }
+
+    set registers [mean_clock_arrival core_clk slow]
+    set target [expr {$registers - $lead}]
+    puts $report [format "pass %d: mean %.1f ps, target for the SRAMs %.1f ps" $pass $registers $target]
+    dict for {gate pins} $gates {
+      balance_branch $gate CLK [list mean_arrival $pins] $target $tolerance $report 1
+    }
+
+    # Where the branches now stand against the mean that they have moved
+    set after [mean_clock_arrival core_clk slow]
+    set worst [expr {abs([mean_clock_arrival axi_clk slow] - $after)}]
+    dict for {gate pins} $gates {
+      set worst [expr {max($worst, abs([mean_arrival $pins] - ($after - $lead)))}]
+    }
+    puts $report [format "pass %d: mean now %.1f ps, worst branch %.1f ps off" $pass $after $worst]
+    if {$worst <= $tolerance} break
   }
   close $report
 }
