@@ -42,6 +42,67 @@ reason = "every access is a 32-bit word, so the byte address bits below the word
 name = ["u_clock_div.q*"]
 reason = "the divider flop is clocked from the root of the core_clk tree on purpose, so that the axi_clk tree behind it reaches its registers about one divider delay after core_clk; it only launches axi_clk and axi_clk_out, whose port timing counts from the axi_clk_out pin"
 
+# Planted faults of the project's own checks. Each build damages a file of the copied build in place,
+# and make -o keeps the layout stages from rebuilding it, so a check always sees the damaged file. The
+# clock report of the layout is taken as built (-o clock-report), since the damage leaves it valid and
+# making it again takes two extraction sessions.
+
+[[fault]]
+name = "floorplan_sram_turned"
+build = "python3 tests/cases/faults/turn_macro.py build/dbf/placed.def"
+command = "make -o build/dbf/floorplan.def -o build/dbf/placed.def check-floorplan"
+says = "FAIL  macros"
+needs = ["build/dbf/floorplan.def", "build/dbf/placed.def"]
+
+[[fault]]
+name = "targets_all_slvt"
+build = "python3 tests/cases/faults/swap_to_slvt.py build/dbf/final.def"
+command = "make -o build/dbf/final.def -o clock-report check-targets"
+says = "FAIL  SLVT share"
+needs = ["build/dbf/final.def"]
+
+[[fault]]
+name = "scan_chain_broken"
+build = "bash tests/cases/faults/break_scan_chain.sh build/dbf/final.v"
+command = "make -o build/dbf/final.def scan-shift"
+says = "scan_chains: FAIL"
+needs = ["build/dbf/final.v"]
+
+[[fault]]
+name = "scan_flop_unclocked"
+build = "python3 tests/cases/faults/stop_scan_clock.py build/dbf/final.v"
+command = "make -o build/dbf/final.def scan-shift"
+says = "scan_shift_tb: FAIL"
+needs = ["build/dbf/final.v"]
+
+[[fault]]
+name = "input_extra_lines_before_sof"
+patch = "tests/cases/faults/extra_lines_before_sof.patch"
+command = "make proofs"
+says = "proofs: input did not pass"
+
+# The hand-off views are written afresh by every run, so the damage is appended to the script that
+# writes them.
+[[fault]]
+name = "handoff_lef_cut"
+build = "cat tests/cases/faults/cut_handoff_lef.tcl >> flow/handoff.tcl"
+command = "make -o build/dbf/final.def -o build/dbf/final.gds -o clock-report handoff"
+says = "dbf.lef lacks port"
+needs = ["build/dbf/final.def", "build/dbf/final.gds"]
+release = true
+
+[[fault]]
+name = "frame4k_wrong_expected"
+build = "echo 'FRAME4K_FAULT := 1' >> Makefile"
+command = "make frame4k"
+says = "FRAME4K FAIL"
+release = true
+
+# Grid search within 50 cycles per histogram bin (300,000 at 4K), worst over every search of every run
+[[goal]]
+figure = "bench_max_search_cycles_per_bin"
+max = 50
+
 # Grid search within 50 cycles per histogram bin (300,000 at 4K), worst over every search of every run
 [[goal]]
 figure = "bench_max_search_cycles_per_bin"
