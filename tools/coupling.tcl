@@ -60,16 +60,10 @@ if {$wire_coupled <= 0} {
   fail "the parasitics of $spef hold no couplings"
 }
 
-# Timing with coupling. Every factor other than the coupling stays neutral, so that the
-# difference to plain timing is the coupling alone.
+# Timing with coupling, as the crosstalk repair stage turns it on
+source $::env(COUPLING_TERMS)
 proc coupling {state} {
-  if {$state} {
-    set_signoff_aim -share 1 -early 1 -coupling 2 -stacks 0 -ports 0 -pins 0
-    set_signoff_parts -fitted_terms 0 -crosstalk_terms 1 -follow_tree 0
-  } else {
-    set_signoff_aim -off
-    set_signoff_parts -reset
-  }
+  coupling_terms $state
 }
 
 # Driver pins (cell outputs) and input ports, by name
@@ -206,10 +200,8 @@ lappend lines "  nets with the largest coupling delay (driver arc and wire, late
 lappend lines [table_head]
 lappend lines {*}[top_nets $changes 10]
 
-# Cure, where coupling leaves a negative slack. The changed layout stays in this session.
-# Setup: the nets of the failing paths whose delay coupling moves by CURE_DELTA ps or more get
-# double spacing and are routed again.
-# Hold: the repair under coupling, which touches only the ends that miss, as in the hold ECO stage.
+# Cure, where coupling leaves a negative slack: the repair under coupling, which touches only the
+# ends that miss, for setup as for hold. The changed layout stays in this session.
 if {$coupled_slack < 0} {
   set failing {}
   foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 \
@@ -230,26 +222,21 @@ if {$coupled_slack < 0} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(ROUTING_ADJUSTMENT)
   if {$side eq "max"} {
-    set threshold $::env(CURE_DELTA)
-    set nets [lsort -unique [lmap name [dict keys $failing] {
-      if {abs([dict get $failing $name]) < $threshold} continue
-      get_full_name [get_nets -of_objects [dict get $drivers $name]]
-    }]]
-    if {![llength $nets]} {
-      fail "slack is negative with coupling, yet no net of the failing paths moves by $threshold ps"
-    }
-    lappend lines [format "  cure: double spacing on the %d nets of the failing paths that move by %s ps or more" \
-      [llength $nets] $threshold]
-    create_ndr -name coupling_space -spacing *2
+    # Spacing alone took the run 05 layout only from -107.9 to -93.0 ps, since the worst nets are
+    # long wires behind weak flops. The repair under coupling sizes and buffers those drivers.
+    lappend lines "  cure: setup repair with coupling on, at the failing ends only"
+    set_dont_use $::env(DONT_USE_CELLS)
+    remove_fillers
+    set cells_before [llength [get_cells *]]
     global_route -start_incremental
-    foreach name $nets {
-      assign_ndr -ndr coupling_space -net $name
-      set db_net [$block findNet $name]
-      if {[$db_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$db_net getWire]
-      }
-    }
+    repair_timing -setup -setup_margin 0
+    detailed_placement
+    check_placement
     global_route -end_incremental
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    lappend lines [format "  %d cells added" [expr {[llength [get_cells *]] - $cells_before}]]
   } else {
     lappend lines "  cure: hold repair with coupling on, at the failing ends only"
     set_dont_use $::env(DONT_USE_CELLS)

@@ -13,6 +13,7 @@ layout = laypnr -threads $(NUM_CORES) -no_init -no_splash -exit -log $(2) $(1)
 
 # Tool settings that the layout stages from the clock tree on source
 export LAYOUT_SETTINGS := tools/layout_settings.tcl
+export COUPLING_TERMS  := tools/coupling_terms.tcl
 
 # A constraint that names nothing is only a warning in layout too.
 layout_log_errors = grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing|no valid objects)' $(1)
