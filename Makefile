@@ -23,7 +23,7 @@ export SDC_SHIFT
 export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES
 
-.PHONY: all synth floorplan place cts route eco final gds picture check-floorplan clock-report early clean FORCE
+.PHONY: all synth floorplan place cts route eco xtalk final gds picture check-floorplan clock-report early clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -32,6 +32,7 @@ place: $(BUILD)/placed.def
 cts: $(BUILD)/cts.def
 route: $(BUILD)/routed.def
 eco: $(BUILD)/eco.def
+xtalk: $(BUILD)/xtalk.def
 final: $(BUILD)/final.gds
 gds: $(BUILD)/final.gds
 picture: $(REPORTS)/placed.png $(REPORTS)/final.png
@@ -54,7 +55,8 @@ LATER_INPUTS     := flow/config.mk flow/corners.tcl flow/common.tcl flow/clocks.
 CTS_INPUTS       := $(BUILD)/placed.def flow/cts.tcl flow/cts_repair.tcl $(LATER_INPUTS)
 ROUTE_INPUTS     := $(BUILD)/cts.def flow/route.tcl $(LATER_INPUTS)
 ECO_INPUTS       := $(BUILD)/routed.def flow/eco.tcl $(SDC_SHIFT) $(LATER_INPUTS)
-FINISH_INPUTS    := $(BUILD)/eco.def flow/finish.tcl $(LATER_INPUTS)
+XTALK_INPUTS     := $(BUILD)/eco.def flow/xtalk.tcl $(COUPLING_TERMS) $(SDC_SHIFT) $(LATER_INPUTS)
+FINISH_INPUTS    := $(BUILD)/xtalk.def flow/finish.tcl $(LATER_INPUTS)
 GDS_INPUTS       := $(BUILD)/final.def flow/gds.py flow/config.mk
 
 $(BUILD)/synth.stamp: FORCE
@@ -75,7 +77,10 @@ $(BUILD)/route.stamp: $(BUILD)/cts.def FORCE
 $(BUILD)/eco.stamp: $(BUILD)/routed.def FORCE
 	$(call stamp,$(ECO_INPUTS))
 
-$(BUILD)/finish.stamp: $(BUILD)/eco.def FORCE
+$(BUILD)/xtalk.stamp: $(BUILD)/eco.def FORCE
+	$(call stamp,$(XTALK_INPUTS))
+
+$(BUILD)/finish.stamp: $(BUILD)/xtalk.def FORCE
 	$(call stamp,$(FINISH_INPUTS))
 
 $(BUILD)/gds.stamp: $(BUILD)/final.def FORCE
@@ -122,6 +127,22 @@ $(BUILD)/eco.def: $(BUILD)/eco.stamp
 	  || { tail -20 $(LOGS)/eco.log; exit 1; }
 	@if $(call layout_log_errors,$(LOGS)/eco.log); then rm $@; exit 1; fi
 
+# Repair against crosstalk: setup at SS in func, then hold at FF in func and in shift, one session each,
+# the hold sessions with both corners loaded
+$(BUILD)/xtalk.def: $(BUILD)/xtalk.stamp
+	@mkdir -p $(LOGS) $(REPORTS)
+	for run in slow:setup:func:eco:xtalk_setup slow_fast:hold:func:xtalk_setup:xtalk_func \
+	           slow_fast:hold:shift:xtalk_func:xtalk; do \
+	  IFS=: read corners check mode input output <<< "$$run"; \
+	  SESSION_CORNER="$${corners/_/ }" XTALK_CHECK=$$check TIMING_MODE=$$mode XTALK_IN=$(BUILD)/$$input.def \
+	    XTALK_OUT=$(BUILD)/$$output.def $(call layout,flow/xtalk.tcl,$(LOGS)/xtalk_$${check}_$$mode.log) \
+	    > /dev/null 2>&1 || { tail -20 $(LOGS)/xtalk_$${check}_$$mode.log; rm -f $@; exit 1; }; \
+	  if $(call layout_log_errors,$(LOGS)/xtalk_$${check}_$$mode.log); then rm -f $@; exit 1; fi; \
+	done
+	@grep -h '^xtalk ' $(LOGS)/xtalk_setup_func.log $(LOGS)/xtalk_hold_func.log $(LOGS)/xtalk_hold_shift.log \
+	  > $(REPORTS)/xtalk.txt
+	@cat $(REPORTS)/xtalk.txt
+
 # The final DEF and netlist come from one run, so the netlist has no rule of its own.
 $(BUILD)/final.def: $(BUILD)/finish.stamp
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -147,13 +168,12 @@ clock-report: $(BUILD)/final.def scripts/clock_report.tcl flow/corners.tcl
 # and the extracted SPEF that make final and make clock-report leave in $(BUILD), and do not
 # rebuild them, so that a copied layout can be timed in a folder of its own.
 .PHONY: coupling worst-paths
-COUPLING_CURE_DELTA := 10
 
 coupling: tools/coupling.tcl flow/corners.tcl
 	@mkdir -p $(LOGS) $(REPORTS)
 	for run in slow:func slow:shift fast:func fast:shift; do \
 	  corner=$${run%:*}; mode=$${run#*:}; \
-	  SESSION_CORNER=$$corner TIMING_MODE=$$mode CURE_DELTA=$(COUPLING_CURE_DELTA) \
+	  SESSION_CORNER=$$corner TIMING_MODE=$$mode \
 	    $(call layout,tools/coupling.tcl,$(LOGS)/coupling_$${corner}_$$mode.log) > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/coupling_$${corner}_$$mode.log; exit 1; }; \
 	done
@@ -174,6 +194,17 @@ $(REPORTS)/worst_paths_%.txt: scripts/worst_paths.tcl flow/corners.tcl FORCE
 	SESSION_CORNER=$(word 1,$(subst _, ,$*)) TIMING_MODE=$(word 2,$(subst _, ,$*)) \
 	  $(call openroad,scripts/worst_paths.tcl,$(LOGS)/worst_paths_$*.log) > $(LOGS)/worst_paths_$*.out 2>&1 \
 	  || { tail -3 $(LOGS)/worst_paths_$*.out; exit 1; }
+
+# Worst setup at SS and hold at FF between core_clk and axi_clk, on the extracted wires of the clock report
+.PHONY: crossings
+crossings: scripts/crossings.tcl flow/corners.tcl
+	@mkdir -p $(LOGS) $(REPORTS)
+	for corner in slow fast; do \
+	  SESSION_CORNER=$$corner $(call openroad,scripts/crossings.tcl,$(LOGS)/crossings_$$corner.log) \
+	    > $(LOGS)/crossings_$$corner.out 2>&1 || { tail -5 $(LOGS)/crossings_$$corner.out; exit 1; }; \
+	done
+	cat $(REPORTS)/crossings_slow.txt $(REPORTS)/crossings_fast.txt > $(REPORTS)/crossings.txt
+	@cat $(REPORTS)/crossings.txt
 
 # Targets that the sign-off command does not measure, held against the final layout
 .PHONY: check-targets
@@ -297,7 +328,8 @@ HANDOFF_VIEWS  := $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast
 HANDOFF_LARGE  := $(DESIGN_NAME).gds $(DESIGN_NAME).def $(DESIGN_NAME).v $(DESIGN_NAME)_slow.spef \
                   $(DESIGN_NAME)_fast.spef
 # Committed files that the layout and its large views are built from
-HANDOFF_INPUTS := $(RTL) design.json tools/synth.tcl tools/tools.mk $(LAYOUT_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+HANDOFF_INPUTS := $(RTL) design.json tools/synth.tcl tools/tools.mk $(LAYOUT_SETTINGS) $(COUPLING_TERMS) \
+                  $(SDC_FUNC) $(SDC_SHIFT) \
                   $(wildcard flow/*.tcl flow/*.py) flow/config.mk
 
 # Slack of one SDC at one corner, one session each on the clock report's extracted wires: MODE_CORNER_KIND,
@@ -476,6 +508,9 @@ signoff-run:
 clean:
 	rm -rf $(BUILD) build/signoff/dbf.early
 
-# The README's picture of the routed layout, copied from the build
+# The README's pictures of the routed and the placed layout, copied from the build
 doc/layout.png: $(REPORTS)/final.png
+	cp $< $@
+
+doc/placed.png: $(REPORTS)/placed.png
 	cp $< $@

@@ -4,7 +4,7 @@ set_thread_count $::env(NUM_CORES)
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clocks.tcl
-read_def $::env(RESULTS)/eco.def
+read_def $::env(RESULTS)/xtalk.def
 source $::env(LAYOUT_SETTINGS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

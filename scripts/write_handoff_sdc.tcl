@@ -44,24 +44,18 @@ if {[dict get $sense slow] ne [dict get $sense fast]} {
   error "write_handoff_sdc: the corners stop the clock at different pins"
 }
 
-# OpenSTA keeps one reference pin for each port and clock edge, so -max and -min must share it. An
-# output's setup check reads the reference's early arrival and its hold check the late one, so the
-# register taken is the one nearest the SS pick's early arrival at SS and the FF pick's late arrival at
-# FF, on the worse of the two. Ties go to the first name.
+# OpenSTA keeps one reference pin for each port and clock edge, so -max and -min must share it. No
+# register need match the SS pick at SS and the FF pick at FF at once (on one layout the best missed
+# by 2 ps), so the outputs take the SS pick itself, which keeps setup exact, and each -min budget is
+# moved by the gap between its late arrival at FF, which is what hold reads, and the FF pick's.
 proc output_reference {clock} {
-  lassign [dict get $::references $clock slow] -> slow_early
-  lassign [dict get $::references $clock fast] -> -> fast_late
-  set ranked {}
-  dict for {pin corners} [dict get $::arrivals $clock] {
-    if {![dict exists $corners slow] || ![dict exists $corners fast]} continue
-    set off [expr {max(abs([lindex [dict get $corners slow] 0] - $slow_early), \
-                       abs([lindex [dict get $corners fast] 1] - $fast_late))}]
-    lappend ranked [list $off $pin]
+  lassign [dict get $::references $clock slow] setup_pin
+  lassign [dict get $::references $clock fast] hold_pin hold_early hold_late
+  if {![dict exists $::arrivals $clock $setup_pin fast]} {
+    error "write_handoff_sdc: the SS pick $setup_pin of $clock has no arrival at FF"
   }
-  if {![llength $ranked]} {
-    error "write_handoff_sdc: no register of $clock has an arrival at both corners"
-  }
-  lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0
+  set gap [expr {[lindex [dict get $::arrivals $clock $setup_pin fast] 1] - $hold_late}]
+  list $gap $setup_pin
 }
 
 # Commands of the source SDC, comments and blank lines kept as they stand
@@ -92,7 +86,7 @@ foreach line [split [string trimright [read_file $source_sdc] \n] \n] {
     lassign [output_reference $clock] off pin
     set slow_early [lindex [dict get $arrivals $clock $pin slow] 0]
     set fast_late [lindex [dict get $arrivals $clock $pin fast] 1]
-    dict set variables $variable [list $clock $setup_late $hold_early]
+    dict set variables $variable [list $clock $setup_late $hold_early $off]
     lappend output \
       "# At SS the register nearest that mean is $setup_pin," \
       [format "# which %s reaches %.2f to %.2f ps after its edge, early to late (mean of the registers %.2f)." \
@@ -101,10 +95,8 @@ foreach line [split [string trimright [read_file $source_sdc] \n] \n] {
       [format "# reached %.2f to %.2f ps after the edge (mean %.2f). The input budgets add the late arrival" \
         $hold_early $hold_late $hold_mean] \
       "# at SS to -max and the early one at FF to -min. The outputs keep a reference pin, and OpenSTA keeps" \
-      "# one a port, so they take the register whose early arrival at SS (setup) and late arrival at FF" \
-      [format "# (hold) lie nearest those of the two above, within %.2f ps (%.2f ps early at SS, %.2f ps" \
-        $off $slow_early $fast_late] \
-      "# late at FF)." \
+      "# one a port, so they take the SS pick, and each -min budget of an output adds the gap between" \
+      [format "# its late arrival at FF (%.2f ps) and that of the FF pick, %+.2f ps." $fast_late $off] \
       "set ${clock}_reference \[get_pins {$pin}\]"
     continue
   }
@@ -119,7 +111,10 @@ foreach line [split [string trimright [read_file $source_sdc] \n] \n] {
     continue
   }
   dict for {variable entry} $variables {
-    lassign $entry clock setup_late hold_early
+    lassign $entry clock setup_late hold_early gap
+    if {[regexp "^set_output_delay \\{\\*\\}\\\$$variable -min (\\S+) (.+)\$" $command -> delay ports]} {
+      set command "set_output_delay \{*\}\$$variable -min \[expr {$delay [expr {$gap < 0 ? "-" : "+"}] [format %.3f [expr {abs($gap)}]]}\] $ports"
+    }
     if {[regexp "^set_input_delay \\{\\*\\}\\\$$variable -(max|min) (\\S+) (.+)\$" $command -> side delay ports]} {
       set arrival [dict get {max 0 min 1} $side]
       set arrival [lindex [list $setup_late $hold_early] $arrival]
