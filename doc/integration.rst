@@ -1,52 +1,195 @@
 Solapur-DBF integration notes
 =============================
 
-The block is hardened flat, with its clock tree, scan chains and power grid inside. This document
-gives what chip integration needs beyond the ports and registers, which are in the interface
-document.
+The block is hardened flat, with its clock tree, scan chains and power grid inside. The top sees one
+hard macro of 345.60 x 172.80 um with its pins on M4 and M5 and its supply straps on M9. This document
+gives what chip integration needs beyond the ports and registers, which are in the interface document.
+Every figure below comes from the release 1.0 layout (``runs/06-closure.rst``) unless it names another
+run.
 
 Hand-off views
 --------------
 
-Chip integration takes the block as a set of views written from the final layout
-(``build/dbf/final.def``) and its GDS, so every view describes the database that the sign-off command
-judges. ``make handoff`` writes them into ``build/dbf/handoff/``:
+The views are written from the final layout (``build/dbf/final.def``) and its GDS, so every view
+describes the database that the sign-off command judges. ``make handoff`` writes them into
+``build/dbf/handoff/``. The small views are committed under ``handoff/``, and the large ones are
+represented there by their SHA-256 sums.
 
-==============================  ===========  ====================================================================
-file                            corner       contents
-==============================  ===========  ====================================================================
-``dbf.gds``                     both         merged GDS of the final layout
-``dbf.lef``                     both         abstract of 345.60 x 172.80 um with 233 signal pins (44 on M4 at
-                                             each of the west and east edges, 111 on M5 at the south edge and 34
-                                             at the north edge) and the VDD and VSS straps on M9
-``dbf.v``                       both         netlist of the final layout, without filler cells
-``dbf_func.sdc``                both         constraints of the functional mode, with the port budgets
-``dbf_shift.sdc``               both         constraints of scan shift
-``clock_report.txt``            both         insertion delay per SRAM group, skew and hold buffers
-                                             (``make clock-report``)
-``dbf_slow.lib``                slow         Liberty timing model of the functional mode
-``dbf_fast.lib``                fast         Liberty timing model of the functional mode
-``dbf_slow.spef``               slow         parasitics extracted from the final layout
-``dbf_fast.spef``               fast         parasitics extracted from the final layout
-==============================  ===========  ====================================================================
+==============================  ===========  =========  ==========================================================
+file                            corner       committed  contents
+==============================  ===========  =========  ==========================================================
+``dbf.lef``                     both         yes        abstract with the pins, the M9 straps and the keep-outs
+``dbf_slow.lib``                slow         yes        Liberty timing model of the functional mode
+``dbf_fast.lib``                fast         yes        Liberty timing model of the functional mode
+``dbf_func.sdc``                both         yes        constraints of the functional mode, with the port budgets
+``dbf_shift.sdc``               both         yes        constraints of scan shift
+``clock_report.txt``            both         yes        insertion delay per SRAM group, skew and hold buffers
+``spares.txt``                  both         when made  spare cells by group, with their locations
+``SHA256SUMS``                  both         yes        sums of the large views and of the layout's inputs
+``dbf.gds``                     both         sum only   merged GDS of the final layout
+``dbf.def``                     both         sum only   the final layout
+``dbf.v``                       both         sum only   netlist of the final layout, without filler cells
+``dbf_slow.spef``               slow         sum only   parasitics extracted from the final layout
+``dbf_fast.spef``               fast         sum only   parasitics extracted from the final layout
+==============================  ===========  =========  ==========================================================
 
-How the views are written
--------------------------
+The top normally needs the LEF, the two Liberty models and the GDS. The netlist, the SPEF files and
+the two SDCs serve a flat timing run of the top with the block's own wires, and the DEF serves an ECO.
 
-``flow/handoff.tcl`` runs once for each corner, and each session loads the Liberty files of its own
-corner alone (``SESSION_CORNER=slow`` or ``fast``, which ``flow/corners.tcl`` honours). The script
-stops if the session holds any other corner. With both corners loaded, the fast model would take the slow
-corner's clock-to-output and hide hold misses at the top. The session reads the final DEF, extracts
-the wires with the kit's RC rules, writes the SPEF and reads it back, so the model is timed on exactly
-the parasitics that are handed off. It then reads the functional SDC with the clock tree built and
-propagated, and writes the model. The SDC that the model is timed with is a copy without
-``set_driving_cell``, because the model would otherwise count the driver of the ``core_clk`` port into
-every arc. The slow session also writes the abstract and the netlist.
+Pins and layers
+---------------
 
-``make handoff`` then reads every view back (``scripts/check_handoff.tcl``). Each Liberty model, the
-abstract and each SPEF must list exactly the netlist's 233 ports with the same directions, the abstract
-must have the size of the die in the DEF, and each SPEF must close every net that it opens. A missing
-or empty view fails the check.
+Signal pins are 24 nm wide and stand at the die edge. The west and east pins run across the edge on M4,
+and the south and north pins on M5.
+
+=========  ======  ======  ==============================================================  ================
+edge       layer   pins    ports                                                           span (um)
+=========  ======  ======  ==============================================================  ================
+west       M4      44      ``in_data``, ``in_sof``, ``in_eol``, ``in_valid``, ``in_ready``  y 102.8 to 112.7
+east       M4      44      ``out_data``, ``out_sof``, ``out_eol``, ``out_valid``,           y 78.0 to 100.4
+                           ``out_ready``
+south      M5      111     ``core_clk`` (x 173.1), ``core_rst_n``, every ``s_axi_*``,       x 2.0 to 173.1
+                           ``irq`` and ``axi_clk_out`` (x 81.2)
+north      M5      34      ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``         x 2.0 to 343.4
+=========  ======  ======  ==============================================================  ================
+
+The AXI4-Lite pins sit together in the western half of the south edge, next to ``axi_clk_out``, so
+the register bus and its clock reach the SoC's master side by side. ``core_clk`` enters alone at the
+middle of the south edge.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are 16 straps each on M9, 1.6 um wide and running north to south from y 2.151 to
+170.649 um. The straps alternate, with a pitch of 21.6 um for each net, ``VSS`` starting at x 5.52 and
+``VDD`` at x 8.12 (block coordinates). They are the block's only supply pins, and its own grid runs
+from the M1 rails up to them.
+
+The top connects on M9. The simplest way is to cross the straps with the top's horizontal straps on
+the Pad layer and drop V9 vias onto every strap of each net. The abstract blocks M9 everywhere else
+over the die, and the straps stop 2.15 um short of the north and south edges, so straps of the top on
+M9 cannot reach them without crossing the blockage.
+
+Keep-outs
+---------
+
+The abstract blocks every routing layer from M1 to M9, and the threshold-voltage layers, over the
+whole die. The top cannot route over the block below the Pad layer and reaches the signal pins from
+outside the die. The abstract holds no antenna data.
+
+Clock entry and port budgets
+----------------------------
+
+``core_clk`` feeds one tree that reaches 14,133 flops and the 24 SRAMs. The SRAMs are clocked 26 to
+39 ps ahead of the flops' mean at SS, and ``axi_clk`` is derived inside by a divider that the tree
+clocks from its root net through delay buffers, so that the ``axi_clk`` flops come level with the
+``core_clk`` flops at SS. ``axi_clk_out`` drives the divided clock out for the SoC's AXI master.
+
+Insertion delays from the ``core_clk`` pin, with the port's driver as the SDC sets it
+(``make clock-report``):
+
+==========================  ===================  ===================
+clock, sinks                SS min / mean / max  FF min / mean / max
+==========================  ===================  ===================
+core_clk flops              272.3 / 290.9 /      171.7 / 195.2 /
+                            308.1 ps             219.5 ps
+core_clk SRAMs              250.3 to 267.2 ps    159.2 to 182.7 ps
+axi_clk flops               285.4 / 289.7 /      172.5 / 177.0 /
+                            300.4 ps             187.7 ps
+==========================  ===================  ===================
+
+The pixel, reset and test ports count from the clock at the block's own registers, that is from the
+mean arrival of ``core_clk`` at its flops. The AXI ports and ``irq`` count from ``axi_clk_out``, at the
+pin. The budgets are those of the project SDC, ``constraints/func.sdc``:
+
+====================================================  ============  ==========  ==========  =========
+ports                                                 clock         in, max     out, max    min
+====================================================  ============  ==========  ==========  =========
+``in_data``, ``in_sof``, ``in_eol``, ``in_valid``     core_clk      612 ps                  0
+``in_ready``                                          core_clk                  612 ps      0
+``out_ready``                                         core_clk      425 ps                  0
+``out_data``, ``out_sof``, ``out_eol``, ``out_valid`` core_clk                  425 ps      0
+``core_rst_n``                                        core_clk      470 ps                  0
+``scan_in``, ``scan_en``, ``test_mode``               core_clk      470 ps                  0
+``scan_out``                                          core_clk                  470 ps      0
+AXI inputs                                            axi_clk_out   753 ps                  0
+AXI outputs                                           axi_clk_out               753 ps      0
+``irq``                                               axi_clk_out               941 ps      0
+====================================================  ============  ==========  ==========  =========
+
+In ``dbf_func.sdc`` each input budget has the clock arrival added as a number, the late arrival at SS
+to ``-max`` and the early one at FF to ``-min``. For example, an ``in_data`` bit must reach its pin by
+612 + 310.02 ps after the clock edge enters ``core_clk`` at SS (``-max``), and may change from
+182.27 ps after it at FF (``-min``). The arrival counts the driver that the SDC puts on ``core_clk``.
+The outputs keep ``-reference_pin``, as explained below. The registers and their arrival (``make
+handoff``):
+
+======  =======  ===============================================================  ======================  ===========
+mode    use      register (clock pin)                                             arrival, early to late  mean of the
+                                                                                                          registers
+======  =======  ===============================================================  ======================  ===========
+func    SS pick  ``u_window.g_line[2].u_reader.u_buffer.addr_q[4][1]``            271.82 to 310.02 ps     290.92 ps
+func    FF pick  ``u_core_settings.settings[13]``                                 182.27 to 208.07 ps     195.17 ps
+shift   SS pick  ``u_window.g_line[3].u_reader.u_buffer.g_macro[3].u_sram``       274.95 to 313.88 ps     294.42 ps
+                 ``.rdata[4]``
+shift   FF pick  ``u_window.u_writer.flush_pixel[11]``                            190.04 to 216.07 ps     203.06 ps
+======  =======  ===============================================================  ======================  ===========
+
+The outputs of each mode refer to its SS pick, and their ``-min`` budgets add the gap between that
+register's late arrival at FF and the FF pick's: 215.95 - 208.07 = +7.88 ps in func and +0.72 ps in
+shift.
+
+In shift, at 100 MHz, every port has 4000 ps for setup and 0 for hold against ``core_clk``, which
+``axi_clk_out`` then carries undivided.
+
+How the hand-off SDCs are written
+---------------------------------
+
+The project SDCs in ``constraints/`` take their references from a procedure of the sign-off installation,
+which picks the register nearest the mean while the SDC is read. The hand-off SDCs are the same files
+with those choices written out, so they stand alone. ``scripts/handoff_timing.tcl`` runs in OpenROAD,
+the timer that the sign-off command uses, one mode and corner a session, on the wires that the clock
+report extracted. It reads the project SDC and records the register that the SDC picked, the clock
+arrival at every register and the clock-stop pins of the divider's test mux.
+``scripts/write_handoff_sdc.tcl`` then copies the project SDC, drops the ``source`` line, writes the
+budgets out as described above, states the registers and their arrival in a comment, and writes the
+stop pins as plain ``set_sense`` lines. It fails if anything of the installation or of the flow's
+variables is left in the file.
+
+The two corners pick different registers, and OpenSTA keeps one reference pin for each port and clock
+edge, so ``-max`` and ``-min`` of one port cannot name different registers. Inputs therefore take the
+arrival as a number. An output's setup check reads the early arrival at its reference and its hold
+check the late one. No single register matched both picks within 1 ps on this layout (the best missed
+by 2 ps at FF), so the outputs take the SS pick, which keeps setup exact, and each ``-min`` budget
+moves by the gap between the two registers' late arrivals at FF. The reference keeps its share of
+the clock path with each launching register, so the timer's removal of common path pessimism still
+applies. The place-and-route tool's own timer reads reference pins differently: there a reference
+other than the pick moved output slacks by up to 35 ps. Time the outputs in OpenROAD or OpenSTA.
+
+Hand-off SDC check
+^^^^^^^^^^^^^^^^^^
+
+``make handoff`` times the final layout under the project SDC and under the hand-off SDC, one session
+each, for setup at SS and hold at FF in both modes. The worst slack of every path group and of every
+input and output port must agree within 1 ps, and a port with no check in one must have none in the
+other. Results of ``make handoff``:
+
+======  =====  ======  ===========  =====  ==================  =======================
+mode    check  corner  path groups  ports  largest difference  where
+======  =====  ======  ===========  =====  ==================  =======================
+func    setup  SS      3            233    0.000 ps            ``scan_in[7]``
+func    hold   FF      3            233    0.022 ps            ``scan_out[7]``
+shift   setup  SS      1            233    0.001 ps            ``test_mode``
+shift   hold   FF      1            233    0.154 ps            ``scan_out[8]``
+======  =====  ======  ===========  =====  ==================  =======================
+
+The worst slacks themselves are those of the sign-off run, for example +59.94 ps for setup of
+``core_clk`` at SS and +4.96 ps for hold at FF in func.
+
+``make handoff-broken`` shows the check failing when the ``in_data`` input budget of the func SDC is
+moved 5 ps later. Every ``in_data``, ``in_sof``, ``in_eol`` and ``in_valid`` port then differs
+by 5 ps. The same target shows the sums check failing on a changed sum and on stale inputs, and the
+header check failing on a view that holds a path.
 
 The model at the top
 --------------------
@@ -71,21 +214,139 @@ the AXI pins two cycles for setup and none for hold, as in this example for an i
     set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -through $axi_pins -to [get_clocks axi_clk_out]
     set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -through $axi_pins -to [get_clocks axi_clk_out]
 
-Caveats
--------
+Each model is written in a session that holds its own corner alone (``SESSION_CORNER``). With both
+corners loaded, the fast model would take the slow corner's clock-to-output and hide hold misses at
+the top. The session extracts the wires, writes the SPEF and reads it back, so the model is timed on
+exactly the parasitics that are handed off. The model is timed from a copy of the functional SDC
+without ``set_driving_cell``, because it would otherwise count the driver of the ``core_clk`` port into
+every arc. The clock report does count that driver, so its insertion delays lie above the model's clock
+tree path by about 27 ps at SS and 10 ps at FF.
+
+Scan chains
+-----------
+
+The block has 16 chains, with ``scan_in[i]`` feeding chain i and ``scan_out[i]`` ending it. The flops
+are stitched by location after the first global placement, so the order within a chain follows the
+layout and is listed only in the netlist. Every scan flop inverts, so a chain of odd length comes out
+inverted.
+
+======================  ======  ========
+chains                  flops   inverted
+======================  ======  ========
+0, 2, 4, 6, 8, 10, 12,  908     no
+14 and 1
+3, 5, 7, 9, 11, 13, 15  907     yes
+======================  ======  ========
+
+14,521 flops are on chains (``make scan-shift``), and none of the spare flops. Shift runs with ``test_mode``
+and ``scan_en`` at 1, at up to 100 MHz, and ``test_mode`` then also opens every clock gate and passes
+``core_clk`` to the AXI side.
+
+Reset order
+-----------
+
+Both resets are synchronous and active low. At power-up ``core_rst_n`` is released first, while
+``core_clk`` runs, and ``s_axi_aresetn`` at least 4 ``axi_clk_out`` cycles later. The divider has no
+reset, so ``axi_clk_out`` has no defined phase until ``core_rst_n`` has been sampled low and then high.
+After the core reset the histograms are cleared for 256 cycles, and a frame that starts before then
+is filtered but not searched.
+
+Estimates
+---------
 
 - The SRAM macros have a typical view only, which serves both corners under the SDC's 10% derate.
   Every figure of a path through an SRAM is therefore an estimate, in the model as in the block's own
   reports.
-- The kit's extraction rules hold a single RC model, so the two SPEF files carry the same values
-  (they differ only in how the nodes of a few nets are numbered). The corners differ in their cell
-  libraries alone.
+- Power is 97.7 mW at typical, 75.6 mW of it in the SRAMs, and static IR drop is 1.03% (sign-off run
+  of run 05). Both rest on the SRAMs' typical view and are estimates.
+- The kit's extraction rules hold a single RC model, so the two SPEF files carry the same values. The
+  corners differ in their cell libraries alone.
+- The SPEF files and the Liberty models come from the place-and-route tool's extraction, and the clock
+  report, the SDC check and the sign-off command use OpenROAD's. Timed by the same tool, the hand-off
+  SPEF puts the registers' mean ``core_clk`` arrival at SS 3.8 ps earlier (315.4 against 319.2 ps).
 - The model covers the functional mode, with ``test_mode`` and ``scan_en`` held at 0. Those two
   ports, the address bits ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block ignores,
   and the constant ``s_axi_bresp`` and ``s_axi_rresp`` have no arcs. Scan shift is not modelled.
-- The abstract blocks every layer from M1 to M9 over the whole die, so the top cannot route over the
-  block. It holds no antenna data.
 - The netlist keeps the tap cells, which have no logic and no Liberty view.
-- The clock report counts the driver that ``dbf_func.sdc`` puts on ``core_clk``, so its insertion
-  delays lie above the model's clock tree path by that driver's delay, about 27 ps at the slow corner
-  and 10 ps at the fast one. Its own extraction adds another 3 to 4 ps.
+
+Crosstalk
+---------
+
+The sign-off command times the layout without coupling between wires. The layout flow therefore has
+a crosstalk stage of its own after the shift hold ECO (``flow/xtalk.tcl``), in which the
+place-and-route tool times the routed layout with its coupling terms on, as described in
+``tools/README.rst``. It repairs setup at SS in func with the slow corner alone, then hold at FF in
+func and in shift with both corners loaded, and routes each change incrementally. ``make coupling``
+then times the final layout with coupling at SS (setup) and FF (hold) in both modes and lists the
+nets whose delay coupling moves most (``reports/coupling.txt``).
+
+==================  ================  ================
+check               plain             with coupling
+==================  ================  ================
+setup, SS, func     +65.9 ps          +0.4 ps
+setup, SS, shift    +5420.3 ps        +5196.9 ps
+hold, FF, func      -19.2 ps          -25.9 ps
+hold, FF, shift     -19.2 ps          -25.9 ps
+==================  ================  ================
+
+The hold figures come from input port paths (``in_data`` into ``u_input.port_data``), whose budgets
+refer to a register near the mean clock arrival. The place-and-route tool's timer reads that reference
+differently from the sign-off timer, which puts hold at FF at +4.96 ps without coupling, so these two
+rows are pessimistic by about 24 ps and coupling itself takes 6.7 ps from them. The top should time
+the block's inputs with coupling in its own flow. The largest coupling delays at SS are on the outputs
+of the line buffers' SRAM capture flops, which drive 40 to 50 um of wire.
+
+Coupling stays outside the sign-off command's timing, so these figures come from the place-and-route
+tool's own timer and are estimates.
+
+Spare cells
+-----------
+
+The block holds 54 groups of spare cells for metal-only fixes, on a 9 x 6 grid over the core. Each
+group was moved to the nearest free place within 20 um of its grid point, and the farthest logic cell
+lies 24 um from a group. Every group has the same cells, all RVT:
+
+=============  =====  ==================================================================
+cell           count  use
+=============  =====  ==================================================================
+SDFHx1         3      scan flop, output QN; clock, D, SI and SE tied low
+AO22x1         2      AND-OR, which with a spare inverter stands in for a 2:1 mux
+NAND2x1        3
+NOR2x1         3
+INVx2          3
+BUFx2          2
+BUFx4          1
+TIELOx1        1      holds the flops', AO22s' and buffers' inputs low
+TIEHIx1        1      holds the inverters', NAND2s' and NOR2s' inputs high
+=============  =====  ==================================================================
+
+The 1,026 cells take 129.1 um2, 1.08% of the standard-cell area. They are placed after the scan
+chains are stitched, fixed and marked dont_touch in every later stage, so no repair moves or removes
+them and none of their flops is on a chain or on the clock tree. With these ties every output rests
+low, and the outputs are left open. They
+drive nothing, so the equivalence check and the sign-off command need no entry for them.
+
+``spares.txt`` lists each spare by group with its lower-left corner in um (block coordinates), from
+the final DEF. ``make spares`` checks that every spare of every group is in the final layout, where
+placement put it and with its tie connections. To use a spare in a metal-only fix, take its inputs off
+the tie cell, connect them and its output on the metal layers, and, for a flop, connect its clock to
+the nearest leaf net of the ``core_clk`` tree. The flop then also needs its SE and SI held low (or
+taken into a chain by a new ``scan_in`` hop) and its timing checked at both corners.
+
+Determinism and renewal
+-----------------------
+
+Three runs of ``make handoff`` on the run 05 layout gave the same bytes for every view, the Liberty
+models and the SPEF files included, although the sign-off command allows the Liberty models to differ
+by 1%. The hand-off SDCs took their present form in the last of the three. The writers' own header lines, which name the writing program and
+its build, are replaced by one line saying that ``make handoff`` generated the file, and the target
+fails if a committed view holds an absolute path, a date, a time of day or the host name. The GDS is
+written without KLayout's timestamps, and two merges of the same DEF gave the same bytes.
+
+``SHA256SUMS`` holds a hash of the layout's committed inputs (RTL, constraints, the synthesis and
+layout scripts and the flow settings) beside the sum of each large view. ``make handoff`` compares the
+built sums with the committed ones. It fails if a view differs while the inputs are the same, and it
+reports the committed sums as stale when the inputs have changed. After a legitimate change of the
+layout, check the new views and run ``make handoff-renew``, which copies the built views and their sums
+into ``handoff/``. The sign-off command then holds every committed view to the built one (``[[rebuilt]]``
+in ``signoff/dbf.toml``).

@@ -40,7 +40,7 @@ reason = "every access is a 32-bit word, so the byte address bits below the word
 
 [[timing.offset]]
 name = ["u_clock_div.q*"]
-reason = "the divider flop is clocked from the root of the core_clk tree on purpose, so that the axi_clk tree behind it reaches its registers about one divider delay after core_clk; it only launches axi_clk and axi_clk_out, whose port timing counts from the axi_clk_out pin"
+reason = "the divider flop is clocked from the root net of the core_clk tree through delay buffers on purpose, so that the axi_clk tree behind it reaches its registers level with the core_clk registers; it only launches axi_clk and axi_clk_out, whose port timing counts from the axi_clk_out pin"
 
 # Planted faults of the project's own checks. Each build damages a file of the copied build in place,
 # and make -o keeps the layout stages from rebuilding it, so a check always sees the damaged file. The
@@ -103,7 +103,35 @@ release = true
 figure = "bench_max_search_cycles_per_bin"
 max = 50
 
-# Grid search within 50 cycles per histogram bin (300,000 at 4K), worst over every search of every run
-[[goal]]
-figure = "bench_max_search_cycles_per_bin"
-max = 50
+# Hand-off package: the committed views must equal those that make handoff writes from the final layout
+[[rebuilt]]
+committed = "handoff/dbf.lef"
+built = "build/dbf/handoff/dbf.lef"
+
+[[rebuilt]]
+committed = "handoff/dbf_slow.lib"
+built = "build/dbf/handoff/dbf_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/dbf_fast.lib"
+built = "build/dbf/handoff/dbf_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/dbf_func.sdc"
+built = "build/dbf/handoff/dbf_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/dbf_shift.sdc"
+built = "build/dbf/handoff/dbf_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/clock_report.txt"
+built = "build/dbf/handoff/clock_report.txt"
+
+[[rebuilt]]
+committed = "handoff/SHA256SUMS"
+built = "build/dbf/handoff/SHA256SUMS"
+
+[[rebuilt]]
+committed = "handoff/spares.txt"
+built = "build/dbf/handoff/spares.txt"
