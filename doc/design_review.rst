@@ -21,7 +21,8 @@ test or run that covers it. A second reading of the plan added the findings S1 t
      - serious
      - Score is peak times n. Scanning from the smallest pitch, a larger pitch wins only by more than
        HARMONIC_MARGIN.
-     - model tests of the harmonic rule; workload run (8, 12, 16 and 9.625 px grids lock their true pitch)
+     - model tests of the harmonic rule; workload run (8, 12, 16 and 9.625 px grids lock their true pitch);
+       ``make frame4k`` (a 9.625 x 9.375 px grid at 3840x2160 locks its pitch and phase)
    * - R2
      - The last pair of each line waited for the next line, about 500 cycles beyond two lines plus 20 at 4K120.
        A bench sending lines back to back hides it.
@@ -29,7 +30,7 @@ test or run that covers it. A second reading of the plan added the findings S1 t
      - Valid bits on every stage and two self-timed window steps after each in_eol, in the slots of the next
        line's first two pairs.
      - workload run, frames with gaps between and within lines, FIGURE latency_over_two_lines as the worst over
-       every frame
+       every frame; two 3840x2160 frames with lines back to back in ``make frame4k``
    * - R3
      - The bucket scan cost n + 8 cycles per pitch whatever the frame: 45,965 cycles at 256x144 against 20,000,
        so every search was aborted on small frames.
@@ -37,14 +38,15 @@ test or run that covers it. A second reading of the plan added the findings S1 t
      - Read only the words the frame fills and scan eight buckets a cycle: 39 cycles per bin at 256x144, and the
        budget holds down to 160x90.
      - workload run (blanking of 50 cycles per bin, SEARCH_CYCLES held to 50 per bin); small_search run at
-       160x90
+       160x90; two 3840x2160 frames in ``make frame4k`` (24.3 cycles per bin); the sign-off goal on the worst
+       search of every run
    * - R4
      - SRAM clock 20 to 40 ps late: hold into 1,936 SRAM inputs needs 5 to 6 buffers a pin, about 780 um2, over
        the hold-buffer budget alone.
      - serious
      - SRAM clock pins arrive 20 to 50 ps before the mean flop arrival at the slow corner.
-     - clock report after the tree (arrival per macro group against the mean flop); hold-buffer share after
-       routing
+     - clock report of the routed layout (arrival per macro group against the mean flop); hold-buffer share
+       after routing
    * - R5
      - Chroma at pair resolution: a grid line between pixels 7 and 8 needs C2 to C5, which neither output pair
        6 nor 8 held.

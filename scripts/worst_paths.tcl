@@ -126,7 +126,10 @@ proc stages {points} {
       if {$instance ne "" && $instance eq [instance_of $previous_name]} {
         lappend result [list cell [get_full_name $instance] [get_property $instance ref_name] $delay]
       } else {
-        lappend result [list wire [get_full_name [get_nets -of_objects $pin]] "" $delay]
+        # a port's own pin has no net of the block, so the wire takes the port's name
+        set net [get_nets -quiet -of_objects $pin]
+        set wire [expr {$net eq "" || $net eq "NULL" ? $name : [get_full_name $net]}]
+        lappend result [list wire $wire "" $delay]
       }
     }
     set previous [list $name $arrival]
@@ -162,6 +165,15 @@ if {[llength $path_ends] != $count} {
 
 # Everything is read off the path ends before any other report, which may free them.
 set records {}
+# A path from an input without a clock, such as a held test input, has no launching clock, and the
+# timer then has no object to give.
+proc path_clock {path_end property} {
+  if {[catch {get_property $path_end $property} clock] || $clock eq "NULL" || $clock eq ""} {
+    return "none"
+  }
+  get_name $clock
+}
+
 foreach path_end $path_ends {
   set points [get_property $path_end points]
   if {[llength $points] < 2} {
@@ -170,8 +182,8 @@ foreach path_end $path_ends {
   lappend records [dict create \
     start [get_full_name [get_property [lindex $points 0] pin]] \
     end [get_full_name [get_property [lindex $points end] pin]] \
-    launch [get_name [get_property $path_end startpoint_clock]] \
-    capture [get_name [get_property $path_end endpoint_clock]] \
+    launch [path_clock $path_end startpoint_clock] \
+    capture [path_clock $path_end endpoint_clock] \
     slack [get_property $path_end slack] \
     stages [stages $points] \
     data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}] \
