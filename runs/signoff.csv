@@ -1,15 +1,15 @@
 name,figure,value
 dbf,bench_latency_over_two_lines,11
 dbf,bench_pixels_per_cycle,2
-dbf,cell_area_um2,11695.2
+dbf,cell_area_um2,11920.6
 dbf,core_area_um2,56771
 dbf,die_area_um2,59719.7
 dbf,excepted_endpoints,0
 dbf,exceptions,5
-dbf,hold_slack_ns,0.003385
+dbf,hold_slack_ns,0.004836
 dbf,period_ns,0.941
-dbf,power_mw,97.7345
-dbf,setup_slack_ns,0.032618
+dbf,power_mw,98.2749
+dbf,setup_slack_ns,0.059941
 dbf,synth_cells,66140
 dbf,timed_endpoints,62580
 dbf,wire_length_um,661429
