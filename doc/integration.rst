@@ -24,7 +24,7 @@ file                            corner       committed  contents
 ``dbf_func.sdc``                both         yes        constraints of the functional mode, with the port budgets
 ``dbf_shift.sdc``               both         yes        constraints of scan shift
 ``clock_report.txt``            both         yes        insertion delay per SRAM group, skew and hold buffers
-``spares.txt``                  both         when made  spare cells by group, with their locations
+``spares.txt``                  both         yes        spare cells by group, with their locations
 ``SHA256SUMS``                  both         yes        sums of the large views and of the layout's inputs
 ``dbf.gds``                     both         sum only   merged GDS of the final layout
 ``dbf.def``                     both         sum only   the final layout
@@ -45,7 +45,8 @@ and the south and north pins on M5.
 =========  ======  ======  ==============================================================  ================
 edge       layer   pins    ports                                                           span (um)
 =========  ======  ======  ==============================================================  ================
-west       M4      44      ``in_data``, ``in_sof``, ``in_eol``, ``in_valid``, ``in_ready``  y 102.8 to 112.7
+west       M4      44      ``in_data``, ``in_sof``, ``in_eol``, ``in_valid``,              y 102.8 to 112.7
+                           ``in_ready``
 east       M4      44      ``out_data``, ``out_sof``, ``out_eol``, ``out_valid``,           y 78.0 to 100.4
                            ``out_ready``
 south      M5      111     ``core_clk`` (x 173.1), ``core_rst_n``, every ``s_axi_*``,       x 2.0 to 173.1
@@ -108,7 +109,8 @@ ports                                                 clock         in, max     
 ``in_data``, ``in_sof``, ``in_eol``, ``in_valid``     core_clk      612 ps                  0
 ``in_ready``                                          core_clk                  612 ps      0
 ``out_ready``                                         core_clk      425 ps                  0
-``out_data``, ``out_sof``, ``out_eol``, ``out_valid`` core_clk                  425 ps      0
+``out_data``, ``out_sof``, ``out_eol``,               core_clk                  425 ps      0
+``out_valid``
 ``core_rst_n``                                        core_clk      470 ps                  0
 ``scan_in``, ``scan_en``, ``test_mode``               core_clk      470 ps                  0
 ``scan_out``                                          core_clk                  470 ps      0
@@ -257,17 +259,20 @@ Estimates
 - The SRAM macros have a typical view only, which serves both corners under the SDC's 10% derate.
   Every figure of a path through an SRAM is therefore an estimate, in the model as in the block's own
   reports.
-- Power is 97.7 mW at typical, 75.6 mW of it in the SRAMs, and static IR drop is 1.03% (sign-off run
-  of run 05). Both rest on the SRAMs' typical view and are estimates.
+- Power is 98.3 mW at typical, 75.6 mW of it in the SRAMs, and static IR drop is 0.93% (release run,
+  ``runs/06-closure.rst``). Both rest on the SRAMs' typical view and are estimates.
 - The kit's extraction rules hold a single RC model, so the two SPEF files carry the same values. The
   corners differ in their cell libraries alone.
 - The SPEF files and the Liberty models come from the place-and-route tool's extraction, and the clock
   report, the SDC check and the sign-off command use OpenROAD's. Timed by the same tool, the hand-off
-  SPEF puts the registers' mean ``core_clk`` arrival at SS 3.8 ps earlier (315.4 against 319.2 ps).
+  SPEF put the registers' mean ``core_clk`` arrival at SS 3.8 ps earlier on the run 05 layout (315.4
+  against 319.2 ps).
 - The model covers the functional mode, with ``test_mode`` and ``scan_en`` held at 0. Those two
   ports, the address bits ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block ignores,
   and the constant ``s_axi_bresp`` and ``s_axi_rresp`` have no arcs. Scan shift is not modelled.
 - The netlist keeps the tap cells, which have no logic and no Liberty view.
+- No figure of the sign-off command and no arc of the Liberty models includes coupling between
+  wires. The place-and-route tool's own figures with coupling are given under Crosstalk below.
 
 Crosstalk
 ---------
@@ -336,7 +341,9 @@ taken into a chain by a new ``scan_in`` hop) and its timing checked at both corn
 Determinism and renewal
 -----------------------
 
-Three runs of ``make handoff`` on the run 05 layout gave the same bytes for every view, the Liberty
+The release run's clean-clone build gave the committed sums of every large view, and its final DEF
+was byte-identical to a separate build of the same inputs. Earlier, three runs of ``make handoff`` on
+the run 05 layout gave the same bytes for every view, the Liberty
 models and the SPEF files included, although the sign-off command allows the Liberty models to differ
 by 1%. The hand-off SDCs took their present form in the last of the three. The writers' own header lines, which name the writing program and
 its build, are replaced by one line saying that ``make handoff`` generated the file, and the target

@@ -19,6 +19,9 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 05    c15c966          sign-off   +32.6        0.0        +23.3 slow  none      0      75,823 cells, 11,695 um2; SIGNOFF
                                                           +3.4 fast                    PASS
                                                           (shift)
+06    d23c226          release    +59.9        0.0        +17.0 slow  none      0      77,905 cells, 11,921 um2; SIGNOFF
+                                                          +4.8 fast                    PASS with the release bars
+                                                          (shift)
 ====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
 
 * ``01-trial-placement.rst``: first whole-design synthesis and placement; SIGMA_COLS, the Vt choice and the
@@ -27,6 +30,8 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 * ``03-routed.rst``: clock tree, routing and GDS, with the clock report.
 * ``04-first-signoff.rst``: the first full sign-off run on the routed layout.
 * ``05-signoff-pass.rst``: hold repair in shift by ECO, the sharper testbench and the first passing sign-off run.
+* ``06-closure.rst``: the clock tree at one corner, spare cells, the crosstalk repair and the release 1.0 run.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run signoff/dbf.toml --record``) and holds the main
-figures of run 05, against which later runs are compared.
+figures of run 06, against which later runs are compared. Run 06 renewed the figures of the timing, power,
+placement and size checks with ``--only``, since a release run may not record.
