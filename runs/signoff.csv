@@ -1,6 +1,7 @@
 name,figure,value
 dbf,bench_latency_over_two_lines,11
 dbf,bench_pixels_per_cycle,2
+dbf,bench_search_cycles_per_bin,35.66
 dbf,cell_area_um2,11920.6
 dbf,core_area_um2,56771
 dbf,die_area_um2,59719.7
