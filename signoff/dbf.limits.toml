@@ -108,3 +108,9 @@ max = 20
 [[goal]]
 figure = "die_area_um2"
 max = 59720
+
+# Grid search within 50 cycles per histogram bin (300,000 cycles at 3840x2160), the worst search of
+# the testbench's runs
+[[goal]]
+figure = "bench_max_search_cycles_per_bin"
+max = 50

@@ -104,11 +104,6 @@ command = "make frame4k"
 says = "FRAME4K FAIL"
 release = true
 
-# Grid search within 50 cycles per histogram bin (300,000 at 4K), worst over every search of every run
-[[goal]]
-figure = "bench_max_search_cycles_per_bin"
-max = 50
-
 # Hand-off package: the committed views must equal those that make handoff writes from the final layout
 [[rebuilt]]
 committed = "handoff/dbf.lef"
