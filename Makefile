@@ -366,10 +366,12 @@ HANDOFF_VIEWS  := $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast
                   $(DESIGN_NAME)_shift.sdc clock_report.txt
 HANDOFF_LARGE  := $(DESIGN_NAME).gds $(DESIGN_NAME).def $(DESIGN_NAME).v $(DESIGN_NAME)_slow.spef \
                   $(DESIGN_NAME)_fast.spef
-# Committed files that the layout and its large views are built from
-HANDOFF_INPUTS := $(RTL) design.json tools/synth.tcl tools/tools.mk $(LAYOUT_SETTINGS) $(COUPLING_TERMS) \
-                  $(SDC_FUNC) $(SDC_SHIFT) \
-                  $(wildcard flow/*.tcl flow/*.py) flow/config.mk
+# Committed files that the layout and its large views are built from: the inputs of every stage from
+# synthesis to the GDS, the design's file list and the views' script. Trials, pictures and reports are
+# not among them, so a change to those leaves the committed sums standing.
+HANDOFF_INPUTS := $(sort design.json flow/handoff.tcl \
+                    $(filter-out $(BUILD)/%,$(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) \
+                      $(ROUTE_INPUTS) $(ECO_INPUTS) $(XTALK_INPUTS) $(FINISH_INPUTS) $(GDS_INPUTS)))
 
 # Slack of one SDC at one corner, one session each on the clock report's extracted wires: MODE_CORNER_KIND,
 # SDC, extra variables
