@@ -5,7 +5,7 @@ Solapur-DBF removes blocking and ringing from decoded video whose 8x8 coding gri
 unknown pitch and phase. One instance sits in the display path of the 4K TV SoC, between the scaler and the
 display compositor. It takes two 4:2:2 pixels per cycle, finds the grid from the picture itself, and filters
 across the grid lines that it finds. The block is hardened flat in ASAP7 at 1.0625 GHz with 24 SRAM macros and
-about 50,000 standard cells.
+about 66,000 standard cells at synthesis.
 
 This document is the plan of the block: what it computes, how the work is pipelined, and how it is laid out and
 clocked. Port-level behaviour, the register map and the reset rules are in the interface document
@@ -282,7 +282,7 @@ c the centre and h = (SIGMA_COLS - 1) / 2:
    Rtab[n] = floor((65536 + floor(n/2)) / n),  n = 1..25
 
 The division by the count goes through the 25-entry reciprocal table. Pixels on a strong edge pass unchanged.
-SIGMA_COLS is 5 in this design (see Size below). Both filters read the same unfiltered window, because deringing
+SIGMA_COLS is 3 in this design (see Size below). Both filters read the same unfiltered window, because deringing
 the deblocked rows would need two more lines of latency.
 
 Output
@@ -353,9 +353,31 @@ each line buffer, the histogram macros, the search engine and the deringing lane
 Size
 ----
 
-The planned size is about 50,000 cells, with 14,000 flops, and the sizing parameter is SIGMA_COLS (3 to 5). The
-deringing window width moves the area most and leaves the throughput unchanged. The bucket array of the search
-engine is the largest single structure, and synthesis reports its cells separately.
+The planned size is about 66,000 cells at synthesis, with 14,521 flops, and the sizing parameter is SIGMA_COLS
+(3 to 5). The first estimate of about 50,000 cells was corrected by the first synthesis of the whole design, which
+gave 66,140 cells at SIGMA_COLS = 3 (runs/02). The deringing window width leaves the throughput unchanged. Each
+lane compares 5 x SIGMA_COLS window pixels with its centre, 15 at 3 columns against 25 at 5, and the narrow window
+saves about 1,300 cells (runs/01). The sign-off limit stays at 100,000 cells, twice the first estimate.
+
+The bucket array of the search engine is the largest single structure, and synthesis reports its cells separately.
+The flops were counted on the synthesized netlist of release 1.0, and the breakdown below is synthesis's own
+count per module for the same netlist (66,140 cells, as in runs/02):
+
+======================================  ==================================================  ======
+part                                    modules                                             cells
+======================================  ==================================================  ======
+grid search engine (u_grid.u_search)    dbf_grid_search, dbf_fold_buckets, dbf_peak_scan,   19,868
+                                        two dbf_grid_lock
+of which the bucket array               dbf_fold_buckets                                    8,962
+line-buffer read queues, four lines     dbf_line_fifo                                       6,563
+output FIFO, 24 pairs                   dbf_output                                          3,722
+the rest                                                                                    35,987
+total                                                                                       66,140
+======================================  ==================================================  ======
+
+The 200 clock gates (491 cells), one per bucket and eight elsewhere, are counted with the rest. Most of the rest is
+the deblocking filter (8,183 cells, 6,355 of them in its 15 boundary units), the window with its line readers and
+the capture registers of the line-buffer macros, and the detector with the two histograms.
 
 Floorplan
 ---------
