@@ -21,6 +21,15 @@ export MACRO_CHANNEL_MIN  = 8
 export MACRO_PLACE_HALO   = 1.08 1.08
 export CLOCK_GAP          = 16
 
+# Pixel-stream ports. The 44 west pins stand below the histogram macros, WEST_PIN_PITCH apart from
+# WEST_PIN_TOP down. Each port register is fixed before global placement in the row of its pin,
+# PORT_REGISTER_INSET um inside the core edge, and every cell between pin and register must stay
+# within PORT_REACH um of the pin.
+export WEST_PIN_TOP        = 74
+export WEST_PIN_PITCH      = 0.48
+export PORT_REGISTER_INSET = 3
+export PORT_REACH          = 20
+
 # Power grid
 export PDN_PIN_LAYER      = M9
 

@@ -22,7 +22,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-detailed_placement
+legalize
 check_placement
 
 connect_supplies

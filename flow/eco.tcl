@@ -37,7 +37,7 @@ report_checks -path_delay min -corner fast -group_path_count 5 > $::env(REPORTS)
 set cells_before [llength [get_cells *]]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
-detailed_placement
+legalize
 check_placement
 global_route -end_incremental
 connect_supplies

@@ -53,3 +53,14 @@ set_io_pin_constraint -region right:* -pin_names [port_names {out_*}]
 set_io_pin_constraint -region bottom:0-$bus_end -pin_names [port_names {s_axi_* irq core_rst_n axi_clk_out}]
 set_io_pin_constraint -region top:* -pin_names [port_names {scan_* test_mode}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 {*}$exclude
+
+# The pixel input pins then move down the west edge, below the histogram macros, into the open
+# strip where their registers stand: from WEST_PIN_TOP down at WEST_PIN_PITCH, each on an M4 track.
+# Placed last, they leave every other pin where place_pins puts it.
+set west_pins [concat in_ready in_valid in_sof in_eol [lsort -dictionary [port_names {in_data*}]]]
+set y $::env(WEST_PIN_TOP)
+foreach name $west_pins {
+  set track [expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}]
+  place_pin -pin_name $name -layer M4 -location [list 0 $track] -force_to_die_boundary
+  set y [expr {$y - $::env(WEST_PIN_PITCH)}]
+}

@@ -21,8 +21,76 @@ tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME)
   -endcap_master $::env(TAP_CELL_NAME) -halo_width_x $halo_x -halo_width_y $halo_y
 connect_supplies
 
+# Pixel-stream port registers in the row nearest their pin, fixed for global placement. A row
+# already holding a tap or another register there passes the register to the next row out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set inset [expr {round($::env(PORT_REGISTER_INSET) * $dbu)}]
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [$inst getBBox]
+  lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set taken {}
+  foreach other $fixed {
+    if {[lindex $other 1] < [$box yMax] && [lindex $other 3] > [$box yMin]} {
+      lappend taken [list [lindex $other 0] [lindex $other 2]]
+    }
+  }
+  lappend rows [list $row $taken]
+}
+set port_registers {}
+dict for {port entry} [pixel_port_registers] {
+  set inst [$block findInst [lindex $entry 0]]
+  lappend port_registers $inst
+  set pin [[$block findBTerm $port] getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set west [expr {[$pin xMax] < ([$core xMin] + [$core xMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set target [expr {$west ? [$core xMin] + $inset : [$core xMax] - $inset - $width}]
+  set order [lsort -integer -index 0 [lmap item $rows {
+    set box [[lindex $item 0] getBBox]
+    list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] $item
+  }]]
+  set done 0
+  foreach candidate $order {
+    lassign [lindex $candidate 1] row taken
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + $site * (($target - [$box xMin]) / $site)}]
+    for {set step 0} {$step < 40} {incr step} {
+      set free 1
+      foreach span $taken {
+        if {$x < [lindex $span 1] + $site && $x + $width + $site > [lindex $span 0]} {
+          set free 0
+        }
+      }
+      if {$free} break
+      set x [expr {$west ? $x + $site : $x - $site}]
+    }
+    if {!$free} continue
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    set index [lsearch -exact -index 0 $rows $row]
+    lset rows $index 1 end+1 [list $x [expr {$x + $width}]]
+    set done 1
+    break
+  }
+  if {!$done} {
+    error "place: no room for the port register of $port"
+  }
+}
+puts "place: [llength $port_registers] pixel-stream port registers fixed beside their pins"
+
 # Global placement, then the chains by the places found
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
 scan_stitch $::env(SCAN_CHAINS) $::env(REPORTS)/scan_chains.txt
 
 # Spare cells, fixed and kept out of the chains
@@ -39,12 +107,12 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_input
 }
 repair_design
-detailed_placement
+legalize
 
 # Setup repair at placement
 estimate_parasitics -placement
 repair_timing -setup
-detailed_placement
+legalize
 check_placement
 
 connect_supplies

@@ -28,7 +28,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-detailed_placement
+legalize
 check_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
 connect_supplies
@@ -55,7 +55,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_corners detailed_route
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-detailed_placement
+legalize
 check_placement
 global_route -end_incremental
 connect_supplies

@@ -70,7 +70,7 @@ for {set round 1} {$round <= 3 && $slack < 0} {incr round} {
   } else {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -max_buffer_percent 1
   }
-  detailed_placement
+  legalize
   check_placement
   global_route -end_incremental
   connect_supplies

@@ -5,6 +5,7 @@ set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_D
 set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$results/placed.def"}]
 
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/common.tcl
 read_def $placed_def
 
 set failures 0
@@ -21,6 +22,65 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} {
   global dbu
   expr {double($value) / $dbu}
+}
+
+# Pixel-stream port registers, and the gates between each and its pin, within PORT_REACH um of the
+# pin (Manhattan, pin centre to cell centre). Every pixel port but out_ready must have a register.
+proc check_port_registers {} {
+  global pixel_inputs pixel_outputs
+  set block [ord::get_db_block]
+  set reach $::env(PORT_REACH)
+  set registers [pixel_port_registers]
+  set bad {}
+  set farthest 0.0
+  set gate_count 0
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set pixel 0
+    foreach pattern [concat $pixel_inputs $pixel_outputs] {
+      if {[string match $pattern $port]} {
+        set pixel 1
+      }
+    }
+    if {!$pixel} continue
+    if {$port eq "out_ready"} {
+      if {[dict exists $registers $port]} {
+        lappend bad "out_ready has a register of its own"
+      }
+      continue
+    }
+    if {![dict exists $registers $port]} {
+      lappend bad "$port has no register of its own"
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [dict get $registers $port] flop gates
+    incr gate_count [llength $gates]
+    foreach name [concat [list $flop] $gates] {
+      set box [[$block findInst $name] getBBox]
+      set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $reach} {
+        lappend bad [format "%s %.1f um from %s" $name $distance $port]
+      }
+    }
+  }
+  verdict ports [expr {[llength $bad] == 0}] \
+    [expr {[llength $bad] ? "[join [lrange $bad 0 4] {; }][expr {[llength $bad] > 5 ? " and [expr {[llength $bad] - 5}] more" : ""}]" \
+                          : [format "%d port registers and %d gates between them and their pins, the farthest %.1f um from its pin, within %s um" \
+                               [dict size $registers] $gate_count $farthest $reach]}]
+}
+
+# On a later layout (PORTS_ONLY), the port registers alone
+if {[info exists ::env(PORTS_ONLY)] && $::env(PORTS_ONLY)} {
+  check_port_registers
+  if {$failures} {
+    error "floorplan check: the port registers of $placed_def failed"
+  }
+  puts "floorplan check: port registers of $placed_def passed"
+  return
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -323,6 +383,8 @@ dict for {group masters} $groups {
 verdict spares [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? "[join [lrange $bad 0 4] {; }][expr {[llength $bad] > 5 ? " and [expr {[llength $bad] - 5}] more" : ""}]" \
                         : "[dict size $groups] groups, $spare_count cells, fixed and tied off"}]
+
+check_port_registers
 
 if {$failures} {
   error "floorplan check: $failures checks failed"
