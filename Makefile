@@ -23,7 +23,7 @@ export SDC_SHIFT
 export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES
 
-.PHONY: all synth floorplan place cts route eco xtalk final gds picture check-floorplan clock-report early clean FORCE
+.PHONY: all synth floorplan place cts route eco xtalk final gds picture check-floorplan check-ports clock-report early clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -234,6 +234,21 @@ $(REPORTS)/worst_paths_%.txt: scripts/worst_paths.tcl flow/corners.tcl FORCE
 	  $(call openroad,scripts/worst_paths.tcl,$(LOGS)/worst_paths_$*.log) > $(LOGS)/worst_paths_$*.out 2>&1 \
 	  || { tail -3 $(LOGS)/worst_paths_$*.out; exit 1; }
 
+# Worst path of each pixel-stream port group, one corner and mode a session, on the extracted wires
+# of the clock report. RESULTS and REPORTS may name a copied layout.
+PORT_PATHS_RUNS := slow_func fast_func slow_shift fast_shift
+
+.PHONY: port-paths
+port-paths: $(PORT_PATHS_RUNS:%=$(REPORTS)/port_paths_%.txt)
+	cat $^ > $(REPORTS)/port_paths.txt
+	@cat $(REPORTS)/port_paths.txt
+
+$(REPORTS)/port_paths_%.txt: scripts/port_paths.tcl flow/corners.tcl flow/common.tcl FORCE
+	@mkdir -p $(LOGS)
+	SESSION_CORNER=$(word 1,$(subst _, ,$*)) TIMING_MODE=$(word 2,$(subst _, ,$*)) \
+	  $(call openroad,scripts/port_paths.tcl,$(LOGS)/port_paths_$*.log) > $(LOGS)/port_paths_$*.out 2>&1 \
+	  || { tail -3 $(LOGS)/port_paths_$*.out; exit 1; }
+
 # Worst setup at SS and hold at FF between core_clk and axi_clk, on the extracted wires of the clock report
 .PHONY: crossings
 crossings: scripts/crossings.tcl flow/corners.tcl
@@ -266,6 +281,11 @@ $(REPORTS)/final.png: $(BUILD)/final.def flow/views.tcl flow/picture.tcl
 check-floorplan: $(BUILD)/floorplan.def $(BUILD)/placed.def
 	$(call openroad,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log) \
 	  || { tail -20 $(LOGS)/check_floorplan.log; exit 1; }
+
+# The same test of the port registers on the final layout
+check-ports: $(BUILD)/final.def
+	PORTS_ONLY=1 PLACED_DEF=$(BUILD)/final.def $(call openroad,scripts/check_floorplan.tcl,$(LOGS)/check_ports.log) \
+	  || { tail -20 $(LOGS)/check_ports.log; exit 1; }
 
 early: $(BUILD)/placed.def
 	signoff run signoff/dbf.toml -j $(NUM_CORES) --early $(BUILD)/placed.def
@@ -541,7 +561,7 @@ SIGNOFF_ARGS  ?=
 
 signoff:
 	$(MAKE) final
-	$(MAKE) -k -j1 check-targets scan-shift fourstate proofs equiv handoff frame4k signoff-run
+	$(MAKE) -k -j1 check-targets check-ports scan-shift fourstate proofs equiv handoff frame4k signoff-run
 
 signoff-run:
 	signoff run signoff/dbf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

@@ -111,12 +111,13 @@ def read_floorplan(path):
 # Clock report
 
 CLOCK_LINES = [
-    ("counts", re.compile(r"core_clk flops (\d+) \(port registers (\d+)\), axi_clk flops (\d+), SRAMs (\d+)")),
+    ("counts", re.compile(r"core_clk flops (\d+) \((\d+) on port paths, (\d+) pixel-stream port registers\), "
+                          r"axi_clk flops (\d+), SRAMs (\d+)")),
     ("corner", re.compile(r"(\w+) corner \(ps\)")),
     ("heading", re.compile(r"insertion delay\s+min\s+mean\s+max")),
     ("lead", re.compile(rf"SRAM (.+?)\s+ahead of the flops' mean by {NUMBER}")),
     ("skew", re.compile(rf"core_clk skew over flops {NUMBER}")),
-    ("ports", re.compile(rf"core_clk port registers from {NUMBER} to {NUMBER}")),
+    ("ports", re.compile(rf"core_clk registers on port paths from {NUMBER} to {NUMBER}")),
     ("hold", re.compile(rf"hold buffers (\d+), {NUMBER} um2, {NUMBER}% of the standard-cell area \({NUMBER} um2\)")),
     ("insertion", re.compile(rf"(.+?)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}")),
 ]

@@ -1,6 +1,7 @@
 # Clock report of the final layout: insertion delay, skew, SRAM clock lead and hold buffers
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/common.tcl
 read_def $::env(RESULTS)/final.def
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -87,7 +88,14 @@ foreach clock [all_clocks] {
   }
 }
 
-# Registers on port paths
+# Registers on port paths: those behind every input but the clocks, the reset, AXI, pixel and test
+# inputs among them, and those ahead of every output. The pixel-stream port registers are a group of
+# their own.
+# The database escapes the brackets of a name, and the timer does not.
+set pixel_registers [lmap entry [dict values [pixel_port_registers]] {string map {\\ {}} [lindex $entry 0]}]
+if {[llength $pixel_registers] != 87} {
+  error "clock report: [llength $pixel_registers] pixel-stream port registers, 87 expected"
+}
 set port_registers {}
 foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] {
   lappend port_registers [get_full_name $cell]
@@ -101,13 +109,22 @@ set report [open $::env(REPORTS)/clock_report_$corner.txt w]
 set core_flops [flop_pins core_clk]
 set axi_flops [flop_pins axi_clk]
 set port_flops {}
+set pixel_flops {}
 foreach pin $core_flops {
-  if {[get_full_name [get_cells -of_objects $pin]] in $port_registers} {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {$name in $port_registers} {
     lappend port_flops $pin
   }
+  if {$name in $pixel_registers} {
+    lappend pixel_flops $pin
+  }
 }
-puts $report [format "core_clk flops %d (port registers %d), axi_clk flops %d, SRAMs %d" \
-  [llength $core_flops] [llength $port_flops] [llength $axi_flops] [llength [concat {*}[dict values $groups]]]]
+if {[llength $pixel_flops] != [llength $pixel_registers]} {
+  error "clock report: [llength $pixel_flops] of the [llength $pixel_registers] pixel-stream port registers are core_clk flops"
+}
+puts $report [format "core_clk flops %d (%d on port paths, %d pixel-stream port registers), axi_clk flops %d, SRAMs %d" \
+  [llength $core_flops] [llength $port_flops] [llength $pixel_flops] [llength $axi_flops] \
+  [llength [concat {*}[dict values $groups]]]]
 
 puts $report "\n$corner corner (ps)"
 puts $report [format "%-28s %8s %8s %8s" "insertion delay" min mean max]
@@ -121,13 +138,15 @@ lassign [stats $core_times] core_min core_mean core_max
 set core_all [concat $core_times {*}[dict values $sram_times]]
 puts $report [format "%-28s %8.1f %8.1f %8.1f" "core_clk flops and SRAMs" {*}[stats $core_all]]
 puts $report [format "%-28s %8.1f %8.1f %8.1f" "core_clk flops" $core_min $core_mean $core_max]
+puts $report [format "%-28s %8.1f %8.1f %8.1f" "pixel-stream port registers" \
+  {*}[stats [lmap pin $pixel_flops {rise_arrival $pin core_clk $corner}]]]
 puts $report [format "%-28s %8.1f %8.1f %8.1f" "axi_clk flops" {*}[stats $axi_times]]
 dict for {group times} $sram_times {
   puts $report [format "%-28s %8.1f %8.1f %8.1f" "SRAM $group" {*}[stats $times]]
 }
 puts $report [format "core_clk skew over flops %.1f" [expr {$core_max - $core_min}]]
 lassign [stats [lmap pin $port_flops {rise_arrival $pin core_clk $corner}]] port_min - port_max
-puts $report [format "core_clk port registers from %.1f to %.1f" $port_min $port_max]
+puts $report [format "core_clk registers on port paths from %.1f to %.1f" $port_min $port_max]
 dict for {group times} $sram_times {
   lassign [stats $times] - mean
   puts $report [format "SRAM %-10s ahead of the flops' mean by %.1f" $group [expr {$core_mean - $mean}]]

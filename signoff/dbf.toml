@@ -55,6 +55,13 @@ says = "FAIL  macros"
 needs = ["build/dbf/floorplan.def", "build/dbf/placed.def"]
 
 [[fault]]
+name = "floorplan_port_register_inward"
+build = "python3 tests/cases/faults/move_port_register.py build/dbf/placed.def"
+command = "make -o build/dbf/floorplan.def -o build/dbf/placed.def check-floorplan"
+says = "FAIL  ports"
+needs = ["build/dbf/floorplan.def", "build/dbf/placed.def"]
+
+[[fault]]
 name = "targets_all_slvt"
 build = "python3 tests/cases/faults/swap_to_slvt.py build/dbf/final.def"
 command = "make -o build/dbf/final.def -o clock-report check-targets"
