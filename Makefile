@@ -186,6 +186,13 @@ coupling: tools/coupling.tcl flow/corners.tcl
 # not used. Run after make coupling and a sign-off run on the same layout.
 SIGNOFF_TIMING ?= build/signoff/dbf/timing
 
+# Sign-off slack of the pixel-stream port paths at SS and FF in both modes, and the block model's
+# checks at in_data[19] and delays at out_data[0]. Run after a sign-off run and make handoff.
+.PHONY: port-slack
+port-slack: scripts/port_slack.py
+	python3 scripts/port_slack.py $(SIGNOFF_TIMING) --liberty $(BUILD)/handoff/$(DESIGN_NAME)_slow.lib \
+	  $(BUILD)/handoff/$(DESIGN_NAME)_fast.lib | tee $(REPORTS)/port_slack.txt
+
 .PHONY: coupling-estimate
 coupling-estimate: scripts/coupling_estimate.py
 	for run in slow:func:SS:setup slow:shift:SS:setup fast:func:FF:hold fast:shift:FF:hold; do \

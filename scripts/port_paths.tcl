@@ -96,8 +96,9 @@ puts $report [format "%s %s, %s (ps): %d input and %d output port registers, %d 
   $session_corner $mode $check [llength $input_registers] [llength $output_registers] [llength $hold_buffers]]
 set details {}
 foreach {name arguments} $groups {
+  # one path for each path group, the worst first
   set path_ends [find_timing_paths {*}$arguments -path_delay $side -group_path_count 1 -sort_by_slack]
-  if {[llength $path_ends] != 1} {
+  if {[llength $path_ends] == 0} {
     fail "no $check path for $name"
   }
   set path_end [lindex $path_ends 0]
