@@ -73,6 +73,10 @@ export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export SETUP_MARGIN       = 5
 export HOLD_MARGIN        = 5
 
+# Setup repair against crosstalk aims this far above zero with coupling. The hold rounds after it
+# reroute neighbours, and the final extraction found an end 24 ps below what the stage left.
+export XTALK_SETUP_MARGIN = 20
+
 # Routing. Global routing keeps a quarter of each layer's tracks free for the detailed router,
 # and detailed routing starts only within ROUTE_START_SLACK ps of met timing.
 export ROUTING_ADJUSTMENT = 0.25

@@ -23,9 +23,13 @@ global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
 estimate_parasitics -global_routing
 report_corners global_route_before_repair
 
-# Repair on global routes
+# Repair on global routes. test_mode and scan_en are constant in both modes, so the timer puts no
+# slew on their nets and repair passes over them, while sign-off still holds them to the slew limit.
+# They are freed for design repair alone; the func constraints hold both at 0.
 global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 legalize

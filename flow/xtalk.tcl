@@ -66,7 +66,7 @@ set cells_before [llength [get_cells *]]
 for {set round 1} {$round <= 3 && $slack < 0} {incr round} {
   global_route -start_incremental
   if {$side eq "max"} {
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $::env(XTALK_SETUP_MARGIN)
   } else {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -max_buffer_percent 1
   }
