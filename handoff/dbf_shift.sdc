@@ -35,18 +35,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Every port at 40% of the shift period, from the mean clock arrival at the registers
-# At SS the register nearest that mean is u_window.g_line[3].u_reader.u_buffer.g_macro[3].u_sram.rdata[4]$_DFFE_PP_/CLK,
-# which core_clk reaches 274.95 to 313.88 ps after its edge, early to late (mean of the registers 294.42).
-# At FF it is u_window.u_writer.flush_pixel[11]$_DFFE_PP_/CLK,
-# reached 190.04 to 216.07 ps after the edge (mean 203.06). The input budgets add the late arrival
+# At SS the register nearest that mean is u_window.win_x[5]$_DFFE_PP_/CLK,
+# which core_clk reaches 265.81 to 304.58 ps after its edge, early to late (mean of the registers 285.19).
+# At FF it is u_grid.u_row_hist.g_port[0].u_sram.rdata[105]$_DFFE_PP_/CLK,
+# reached 175.94 to 200.32 ps after the edge (mean 188.13). The input budgets add the late arrival
 # at SS to -max and the early one at FF to -min. The outputs keep a reference pin, and OpenSTA keeps
 # one a port, so they take the SS pick, and each -min budget of an output adds the gap between
-# its late arrival at FF (216.79 ps) and that of the FF pick, +0.72 ps.
-set core_clk_reference [get_pins {u_window.g_line[3].u_reader.u_buffer.g_macro[3].u_sram.rdata[4]$_DFFE_PP_/CLK}]
+# its late arrival at FF (198.83 ps) and that of the FF pick, -1.49 ps.
+set core_clk_reference [get_pins {u_window.win_x[5]$_DFFE_PP_/CLK}]
 set inputs [all_inputs -no_clocks]
 set outputs [get_ports {in_ready out_data* out_sof out_eol out_valid s_axi_awready s_axi_wready s_axi_bresp*
                         s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq scan_out*}]
-set_input_delay -clock core_clk -max [expr {4000 + 313.882}] $inputs
-set_input_delay -clock core_clk -min [expr {0 + 190.043}] $inputs
+set_input_delay -clock core_clk -max [expr {4000 + 304.580}] $inputs
+set_input_delay -clock core_clk -min [expr {0 + 175.945}] $inputs
 set_output_delay -clock core_clk -reference_pin $core_clk_reference -max 4000 $outputs
-set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 0.723}] $outputs
+set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 - 1.486}] $outputs
