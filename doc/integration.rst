@@ -45,7 +45,7 @@ and the south and north pins on M5.
 =========  ======  ======  ==============================================================  ================
 edge       layer   pins    ports                                                           span (um)
 =========  ======  ======  ==============================================================  ================
-west       M4      44      ``in_data``, ``in_sof``, ``in_eol``, ``in_valid``,              y 102.8 to 112.7
+west       M4      44      ``in_data``, ``in_sof``, ``in_eol``, ``in_valid``,              y 53.3 to 74.0
                            ``in_ready``
 east       M4      44      ``out_data``, ``out_sof``, ``out_eol``, ``out_valid``,           y 78.0 to 100.4
                            ``out_ready``
@@ -53,6 +53,13 @@ south      M5      111     ``core_clk`` (x 173.1), ``core_rst_n``, every ``s_axi
                            ``irq`` and ``axi_clk_out`` (x 81.2)
 north      M5      34      ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``         x 2.0 to 343.4
 =========  ======  ======  ==============================================================  ================
+
+The west pins stand 0.48 um apart, from ``in_ready`` at y 74.0 um through ``in_valid``, ``in_sof``,
+``in_eol`` and ``in_data[0]`` down to ``in_data[39]`` at y 53.3 um. In release 1.0 they stood at y 102.8
+to 112.7 um, beside the histogram macros; release 1.1 moves them down the edge, below those macros, so
+that the port registers can stand beside them. The other pins are where release 1.0 had them. Each
+pixel port register stands within 20 um of its pin (``make check-ports``), so a pixel bit is
+registered at the block's edge.
 
 The AXI4-Lite pins sit together in the western half of the south edge, next to ``axi_clk_out``, so
 the register bus and its clock reach the SoC's master side by side. ``core_clk`` enters alone at the
@@ -81,7 +88,7 @@ outside the die. The abstract holds no antenna data.
 Clock entry and port budgets
 ----------------------------
 
-``core_clk`` feeds one tree that reaches 14,133 flops and the 24 SRAMs. The SRAMs are clocked 26 to
+``core_clk`` feeds one tree that reaches 14,133 flops and the 24 SRAMs. The SRAMs are clocked 28 to
 39 ps ahead of the flops' mean at SS, and ``axi_clk`` is derived inside by a divider that the tree
 clocks from its root net through delay buffers, so that the ``axi_clk`` flops come level with the
 ``core_clk`` flops at SS. ``axi_clk_out`` drives the divided clock out for the SoC's AXI master.
@@ -89,15 +96,23 @@ clocks from its root net through delay buffers, so that the ``axi_clk`` flops co
 Insertion delays from the ``core_clk`` pin, with the port's driver as the SDC sets it
 (``make clock-report``):
 
-==========================  ===================  ===================
-clock, sinks                SS min / mean / max  FF min / mean / max
-==========================  ===================  ===================
-core_clk flops              272.3 / 290.9 /      171.7 / 195.2 /
-                            308.1 ps             219.5 ps
-core_clk SRAMs              250.3 to 267.2 ps    159.2 to 182.7 ps
-axi_clk flops               285.4 / 289.7 /      172.5 / 177.0 /
-                            300.4 ps             187.7 ps
-==========================  ===================  ===================
+============================  ===================  ===================
+clock, sinks                  SS min / mean / max  FF min / mean / max
+============================  ===================  ===================
+core_clk flops                262.8 / 280.3 /      158.0 / 180.6 /
+                              293.3 ps             198.5 ps
+pixel-stream port registers   278.1 / 283.7 /      186.9 / 190.1 /
+                              289.8 ps             193.7 ps
+core_clk SRAMs                239.0 to 253.8 ps    152.6 to 160.3 ps
+axi_clk flops                 268.6 / 278.0 /      162.3 / 170.6 /
+                              290.0 ps             182.7 ps
+============================  ===================  ===================
+
+The pixel-stream port registers are the 87 flops that capture ``in_data``, ``in_sof``, ``in_eol`` and
+``in_valid`` and drive ``in_ready`` and the ``out_*`` outputs, each alone in its port's cone.
+``out_ready`` has no register of its own: it steers the output FIFO through logic. The clock report's
+count of registers on port paths (2,087) is wider: every register behind an input other than the
+clock, the reset, AXI and test inputs among them, and every register ahead of an output.
 
 The pixel, reset and test ports count from the clock at the block's own registers, that is from the
 mean arrival of ``core_clk`` at its flops. The AXI ports and ``irq`` count from ``axi_clk_out``, at the
@@ -121,8 +136,8 @@ AXI outputs                                           axi_clk_out               
 
 In ``dbf_func.sdc`` each input budget has the clock arrival added as a number, the late arrival at SS
 to ``-max`` and the early one at FF to ``-min``. For example, an ``in_data`` bit must reach its pin by
-612 + 310.02 ps after the clock edge enters ``core_clk`` at SS (``-max``), and may change from
-182.27 ps after it at FF (``-min``). The arrival counts the driver that the SDC puts on ``core_clk``.
+612 + 299.52 ps after the clock edge enters ``core_clk`` at SS (``-max``), and may change from
+168.99 ps after it at FF (``-min``). The arrival counts the driver that the SDC puts on ``core_clk``.
 The outputs keep ``-reference_pin``, as explained below. The registers and their arrival (``make
 handoff``):
 
@@ -130,15 +145,16 @@ handoff``):
 mode    use      register (clock pin)                                             arrival, early to late  mean of the
                                                                                                           registers
 ======  =======  ===============================================================  ======================  ===========
-func    SS pick  ``u_window.g_line[2].u_reader.u_buffer.addr_q[4][1]``            271.82 to 310.02 ps     290.92 ps
-func    FF pick  ``u_core_settings.settings[13]``                                 182.27 to 208.07 ps     195.17 ps
-shift   SS pick  ``u_window.g_line[3].u_reader.u_buffer.g_macro[3].u_sram``       274.95 to 313.88 ps     294.42 ps
-                 ``.rdata[4]``
-shift   FF pick  ``u_window.u_writer.flush_pixel[11]``                            190.04 to 216.07 ps     203.06 ps
+func    SS pick  ``u_filter.u_deblock.g_luma_pixel[1].g_row[0].u_boundary``       261.08 to 299.52 ps     280.30 ps
+                 ``.offset_q[3]``
+func    FF pick  ``u_window.g_line[0].u_reader.u_buffer.g_macro[0].u_sram``       168.99 to 192.29 ps     180.64 ps
+                 ``.rdata[6]``
+shift   SS pick  ``u_window.win_x[5]``                                            265.81 to 304.58 ps     285.19 ps
+shift   FF pick  ``u_grid.u_row_hist.g_port[0].u_sram.rdata[105]``                175.94 to 200.32 ps     188.13 ps
 ======  =======  ===============================================================  ======================  ===========
 
 The outputs of each mode refer to its SS pick, and their ``-min`` budgets add the gap between that
-register's late arrival at FF and the FF pick's: 215.95 - 208.07 = +7.88 ps in func and +0.72 ps in
+register's late arrival at FF and the FF pick's: 195.17 - 192.29 = +2.88 ps in func and -1.49 ps in
 shift.
 
 In shift, at 100 MHz, every port has 4000 ps for setup and 0 for hold against ``core_clk``, which
