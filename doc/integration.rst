@@ -4,8 +4,8 @@ Solapur-DBF integration notes
 The block is hardened flat, with its clock tree, scan chains and power grid inside. The top sees one
 hard macro of 345.60 x 172.80 um with its pins on M4 and M5 and its supply straps on M9. This document
 gives what chip integration needs beyond the ports and registers, which are in the interface document.
-Every figure below comes from the release 1.0 layout (``runs/06-closure.rst``) unless it names another
-run.
+Every figure below comes from the release 1.1 layout (``runs/08-port-registers.rst``) unless it names
+another run.
 
 Hand-off views
 --------------
@@ -275,8 +275,8 @@ Estimates
 - The SRAM macros have a typical view only, which serves both corners under the SDC's 10% derate.
   Every figure of a path through an SRAM is therefore an estimate, in the model as in the block's own
   reports.
-- Power is 98.3 mW at typical, 75.6 mW of it in the SRAMs, and static IR drop is 0.93% (release run,
-  ``runs/06-closure.rst``). Both rest on the SRAMs' typical view and are estimates.
+- Power is 99.3 mW at typical, 75.6 mW of it in the SRAMs, and static IR drop is 0.87% (recorded run,
+  ``runs/08-port-registers.rst``). Both rest on the SRAMs' typical view and are estimates.
 - The kit's extraction rules hold a single RC model, so the two SPEF files carry the same values. The
   corners differ in their cell libraries alone.
 - The SPEF files and the Liberty models come from the place-and-route tool's extraction, and the clock
@@ -304,34 +304,29 @@ nets whose delay coupling moves most (``reports/coupling.txt``).
 ==================  ================  ================
 check               plain             with coupling
 ==================  ================  ================
-setup, SS, func     +65.9 ps          +0.4 ps
-setup, SS, shift    +5420.3 ps        +5196.9 ps
-hold, FF, func      -19.2 ps          -25.9 ps
-hold, FF, shift     -19.2 ps          -25.9 ps
+setup, SS, func     +57.8 ps          +11.3 ps
+setup, SS, shift    +5499.7 ps        +5280.2 ps
+hold, FF, func      +6.1 ps           +4.4 ps
+hold, FF, shift     +6.1 ps           +4.4 ps
 ==================  ================  ================
 
-The hold figures come from port paths (``out_ready`` into ``u_output.out_valid`` without coupling,
-``in_data`` into ``u_input.port_data`` with it), whose budgets refer to a register near the mean clock
-arrival. The place-and-route tool's timer reads that reference about 24 ps apart from the sign-off
-timer, which puts the same two ends at +5.0 and +10.1 ps without coupling, so ``make
-coupling-estimate`` adds the coupling change at each end to the sign-off command's own slack there:
+The place-and-route tool's timer reads the port budgets' reference about 24 ps apart from the sign-off
+timer, so ``make coupling-estimate`` adds the coupling change at each end to the sign-off command's
+own slack there (``runs/08``):
 
 ==================  ===========  ====================================================
-check               estimate     worst ends
+check               estimate     worst end
 ==================  ===========  ====================================================
-setup, SS, func     -4.1 ps      ``in_data[19]`` into its port register, and the scan
-                                 input of a row histogram capture flop (-1.1 ps)
-hold, FF, func      -1.6 ps      eight ``in_data`` bits into their port registers
-hold, FF, shift     -1.7 ps      nine ``in_data`` bits into their port registers
+setup, SS, func     +16.9 ps     ``core_rst_n`` into ``u_input.in_ready``
+hold, FF, func      +4.4 ps      a write-data pin of a line 1 SRAM
+hold, FF, shift     +4.4 ps      the same pin
 ==================  ===========  ====================================================
 
-These estimates (``runs/07``) rest on the place-and-route tool's coupling model, and the layout was
-not repaired for them. By them the ``in_data`` inputs lack up to 1.7 ps of hold and 4.1 ps of setup
-within their budgets, so the top should time these inputs with coupling in its own flow and drive
-them with that much margin. A trial with double spacing on the ``in_data`` nets did not move the
-estimate, since the place-and-route tool's terms on these paths do not follow their coupling
-capacitance (``runs/07``). The largest coupling delays at SS are on the outputs
-of the line buffers' SRAM capture flops, which drive 40 to 50 um of wire.
+Every end stands at zero or above. In release 1.0 the ``in_data`` inputs lacked up to 1.7 ps of hold
+and 4.1 ps of setup by this estimate, since their port registers stood up to 207 um from the pins;
+with the registers at the pins their worst end with coupling is +4.6 ps of hold. The largest coupling
+delays at SS are on the outputs of the line buffers' SRAM capture flops, which drive 40 to 60 um of
+wire.
 
 Coupling stays outside the sign-off command's timing, so these figures come from the place-and-route
 tool's own timer and are estimates.

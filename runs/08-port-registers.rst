@@ -93,18 +93,18 @@ Port timing
 Sign-off slack of the port paths (``make port-slack`` on the sign-off runs' timing tables; release 1.0
 from the record run of run 07, release 1.1 from the record run below):
 
-==========================================  =============  =============  =============  =============
-group                                       setup SS func  hold FF func   setup SS shift hold FF shift
-==========================================  =============  =============  =============  =============
-``in_data``, ``in_sof``, ``in_eol``,        +78.5 /        +8.4 /         +5743.7 /      +8.3 /
-``in_valid`` (1.0 / 1.1)                    +96.6 ps       +8.8 ps        +5767.7 ps     +8.9 ps
-``in_ready``                                +145.0 /       +71.3 /        +5821.8 /      +71.4 /
-                                            +146.3 ps      +67.8 ps       +5817.3 ps     +67.8 ps
-``out_data``, ``out_sof``, ``out_eol``,     +221.9 /       +82.8 /        +5711.7 /      +82.9 /
-``out_valid``                               +327.2 ps      +55.4 ps       +5811.2 ps     +55.4 ps
-``out_ready``                               +106.4 /       +5.0 /         +5584.6 /      +4.8 /
-                                            +82.7 ps       +25.8 ps       +5566.8 ps     +25.8 ps
-==========================================  =============  =============  =============  =============
+==========================================  ===============  ===============  ===============  ===============
+group                                       setup SS func    hold FF func     setup SS shift   hold FF shift
+==========================================  ===============  ===============  ===============  ===============
+``in_data``, ``in_sof``, ``in_eol``,        +78.5 /          +8.4 /           +5743.7 /        +8.3 /
+``in_valid`` (1.0 / 1.1)                    +96.6 ps         +8.8 ps          +5767.7 ps       +8.9 ps
+``in_ready``                                +145.0 /         +71.3 /          +5821.8 /        +71.4 /
+                                            +146.3 ps        +67.8 ps         +5817.3 ps       +67.8 ps
+``out_data``, ``out_sof``, ``out_eol``,     +221.9 /         +82.8 /          +5711.7 /        +82.9 /
+``out_valid``                               +327.2 ps        +55.4 ps         +5811.2 ps       +55.4 ps
+``out_ready``                               +106.4 /         +5.0 /           +5584.6 /        +4.8 /
+                                            +82.7 ps         +25.8 ps         +5566.8 ps       +25.8 ps
+==========================================  ===============  ===============  ===============  ===============
 
 The worst input end moved from ``in_data[19]`` to ``in_data[1]`` for setup and from ``in_data[11]``
 to ``in_data[7]`` for hold. ``out_ready`` lost 23.7 ps of setup at SS: it now reaches the output
@@ -114,13 +114,13 @@ FIFO's ``stored`` count through the logic that placement moved towards the east 
 Worst paths of the groups inside the block, from the open timer on the clock report's wires
 (``make port-paths``, setup at SS and hold at FF in func):
 
-======================================  ==================  ==================
-group                                   release 1.0         release 1.1
-======================================  ==================  ==================
-input port registers into the core      +232.6 / +15.3 ps   +163.8 / +14.6 ps
-core into the output port registers     +113.6 / +5.8 ps    +101.8 / +34.8 ps
-hold buffers between pins and registers 47                  197
-======================================  ==================  ==================
+=========================================  ===================  ===================
+group                                      release 1.0          release 1.1
+=========================================  ===================  ===================
+input port registers into the core         +232.6 / +15.3 ps    +163.8 / +14.6 ps
+core into the output port registers        +113.6 / +5.8 ps     +101.8 / +34.8 ps
+hold buffers between pins and registers    47                   197
+=========================================  ===================  ===================
 
 The setup slack of ``in_data`` hardly moves: the budget counts from the mean clock arrival with a
 ``-min`` of 0, so the data path from the pin must still carry the hold margin that the long wire

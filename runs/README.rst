@@ -25,6 +25,9 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 07    83d8b63          record     +59.9        0.0        +17.0 slow  none      0      the layout of run 06, rebuilt; SIGNOFF
                                                           +4.8 fast                    PASS recorded
                                                           (shift)
+08    434eb34          record     +63.4        0.0        +13.6 slow  none      0      79,922 cells, 12,032 um2, port
+                                                          +6.1 fast                    registers at their pins; SIGNOFF
+                                                                                       PASS recorded
 ====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
 
 * ``01-trial-placement.rst``: first whole-design synthesis and placement; SIGMA_COLS, the Vt choice and the
@@ -36,7 +39,10 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 * ``06-closure.rst``: the clock tree at one corner, spare cells, the crosstalk repair and the release 1.0 run.
 * ``07-record.rst``: the recorded sign-off run of the release layout, the tests for control mutants 91 and 98,
   and the coupling estimate with a trial of double spacing.
+* ``08-port-registers.rst``: the pixel-stream port registers fixed at their pins, with the west pins moved
+  below the histogram macros, the port timing and the coupling estimate before and after, and the recorded
+  sign-off run of release 1.1.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run signoff/dbf.toml --record``) and holds the main
-figures of the layout of run 06, against which later runs are compared. Run 07 wrote all of them in one recorded
-run; they equal run 06's, except the wire length, which run 06 had not renewed.
+figures of the layout of run 08, against which later runs are compared. Run 08 wrote all of them in one recorded
+run.
