@@ -200,3 +200,21 @@ The goal ``bench_max_search_cycles_per_bin`` (at most 50) passed at 42.86 cycles
 left the same survivors as run 07 (28 of 30, control 18 of 20), so mutants 91 and 99 still survive
 in the sign-off command's count. The planted fault of the new port test passed among the seven.
 ``runs/signoff.csv`` now holds this run's figures.
+
+Mutant 99
+---------
+
+Mutant 99 cuts the load of ``harmonic_ok`` (``rtl/dbf_grid_search.sv:592``), so the register keeps
+its power-up value. After the record run, ``tb/formal/grid_harmonic.sby`` with its row and product
+companions proves by k-induction at depth 3 that the design loads 1 into ``harmonic_ok`` before its
+only read at FINISH_STORE. A mutant that powers up at 1 therefore gives the same outputs, and from 0
+it does not, so the sign-off command, whose own equivalence proof starts from zeros, still counts it
+as a survivor. The 55 checks are split over three files, each assuming the other groups as they held
+one cycle earlier, since a single query had not finished after 40 minutes; depth 2 fails. The proof
+rests on stated bounds, argued in the props file and not proved: the settings hold still while a
+search is busy, the frame size lies within the clamps of ``dbf_core_settings``, the cut bucket
+array's 8-bucket windows stay below 2^24, and the engine clock is taken as running, as in the proof
+of mutant 91. The planted fault ``grid_harmonic_without_margin`` drops the margin from the harmonic
+comparison, and ``grid_harmonic`` then fails its induction with ``harmonic_ok`` at 0 at FINISH_STORE.
+``make proofs`` runs all seven proofs in 2 min 34 s. The fault was run by hand, not yet by the
+sign-off command, whose runs above started before it was added.
