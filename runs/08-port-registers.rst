@@ -122,6 +122,11 @@ core into the output port registers        +113.6 / +5.8 ps     +101.8 / +34.8 p
 hold buffers between pins and registers    47                   197
 =========================================  ===================  ===================
 
+The fast shift session of ``make port-paths`` on the new layout never finished: it wrote its report
+header and was stopped after four hours in its path searches, so the release 1.1 hold figures of these
+groups in shift rest on the sign-off tables above alone. The cause was not found; the same session on
+the release 1.0 layout finished in minutes.
+
 The setup slack of ``in_data`` hardly moves: the budget counts from the mean clock arrival with a
 ``-min`` of 0, so the data path from the pin must still carry the hold margin that the long wire
 used to give, now as hold buffers beside the register. The block model's checks follow the short
