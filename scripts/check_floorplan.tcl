@@ -80,7 +80,7 @@ if {[info exists ::env(PORTS_ONLY)] && $::env(PORTS_ONLY)} {
     error "floorplan check: the port registers of $placed_def failed"
   }
   puts "floorplan check: port registers of $placed_def passed"
-  return
+  exit 0
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
