@@ -223,3 +223,20 @@ of mutant 91. The planted fault ``grid_harmonic_without_margin`` drops the margi
 comparison, and ``grid_harmonic`` then fails its induction with ``harmonic_ok`` at 0 at FINISH_STORE.
 ``make proofs`` runs all seven proofs in 2 min 34 s. The fault was run by hand, not yet by the
 sign-off command, whose runs above started before it was added.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=14`` ran in a clean clone of ef2c45d with an empty
+build folder and took 129 minutes: the layout 15, the project's own checks 27 and the sign-off command
+89. The final DEF and GDS have the sums of the record build, and the hand-off check found the five
+large views equal to the committed sums. Every own check passed (check-targets 8 of 8, scan shift, the
+four-state power-up, the four proofs of the time, equivalence of the placed netlist, the hand-off SDCs
+within 0.864 ps, two 4K frames), and the sign-off command ended in::
+
+    PASS  faults       9 of 9 items passed, 1443 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dbf: 31 passed; not applicable: frozen, antenna, levels
+
+``make check-ports`` printed its PASS and then failed on a ``return`` outside a procedure, so ``make
+signoff`` exited 2. Commit b8783ba mends the script; on the release build's final DEF it now exits 0.
