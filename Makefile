@@ -45,6 +45,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+include eco/eco.mk
+
 SYNTH_INPUTS     := $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC)
 FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/config.mk flow/views.tcl flow/common.tcl flow/floorplan.tcl \
                     flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SDC_FUNC)

@@ -110,7 +110,7 @@ UPDATE rule below), so a frame never sees a partial change.
 ======  ==============  ======  ===========  =================================================================
 offset  name            access  reset        fields
 ======  ==============  ======  ===========  =================================================================
-0x000   ID              RO      0x44424601   block identifier
+0x000   ID              RO      0x44424602   block identifier, register interface revision 2
 0x004   CTRL            RW, sh  0x0000000B   [0] DEBLOCK_EN, [1] DERING_EN, [2] BYPASS, [3] SEARCH_EN
 0x008   UPDATE          W1      0            [0] writing 1 requests a load at the next in_sof; reads 1 while
                                              the load is pending
@@ -133,8 +133,8 @@ offset  name            access  reset        fields
 0x048   ROW_GRID        RO      0            as COL_GRID, for rows
 0x04C   MEASURED_SIZE   RO      0            [11:0] width, [27:16] lines of the last completed frame
 0x050   IRQ_STATUS      W1C     0            [0] FRAME_DONE, [1] SEARCH_DONE, [2] SEARCH_ABORT, [3]
-                                             LOCK_CHANGE, [4] GEOM_ERROR
-0x054   IRQ_ENABLE      RW      0            [4:0] enables for IRQ_STATUS
+                                             LOCK_CHANGE, [4] GEOM_ERROR, [5] UPDATE_DONE
+0x054   IRQ_ENABLE      RW      0            [5:0] enables for IRQ_STATUS
 0x058   GEOM_STATUS     W1C     0            [0] SHORT_LINE, [1] LONG_LINE, [2] EARLY_SOF, [3] EXTRA_LINES
 0x05C   SEARCH_CYCLES   RO      0            [19:0] length of the last completed search in core cycles
 ======  ==============  ======  ===========  =================================================================
@@ -145,8 +145,10 @@ likewise.
 
 FRAME_DONE is set when the last pair of a frame enters the output FIFO, SEARCH_DONE when a search has finished and
 the lock has been updated, SEARCH_ABORT when an in_sof aborted a search, LOCK_CHANGE when either axis locks, unlocks
-or changes its locked grid, and GEOM_ERROR whenever a GEOM_STATUS bit is set. irq is high while any bit of
-IRQ_STATUS and IRQ_ENABLE is set in both, and comes from a flop on axi_clk.
+or changes its locked grid, GEOM_ERROR whenever a GEOM_STATUS bit is set, and UPDATE_DONE when the core takes a
+load (see the UPDATE rule below). irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both, and comes
+from a flop on axi_clk. Every IRQ_STATUS bit and irq take their new values at the same axi_clk edge, so irq rises
+at the edge that sets an enabled bit and falls at the edge of the W1C write that clears the last one.
 
 The UPDATE rule
 ~~~~~~~~~~~~~~~
@@ -157,6 +159,12 @@ registers, writes UPDATE = 1, and the core loads all of them at the next in_sof.
 * A write to any shadowed register marks the set as incomplete and cancels a pending load.
 * Writing 1 to UPDATE makes the load pending and marks the set as complete.
 * At each in_sof the core loads every shadowed register if a load is pending, and the pending flag clears.
+* Every load that the core takes sets UPDATE_DONE, the reload after a reset included. A load that a write cancelled
+  is never taken, so it sets nothing.
+
+The core acknowledges a load for two core cycles, so exactly one axi_clk edge sees it. At that edge the pending
+flag clears and UPDATE_DONE is set, in the same cycle, and irq rises there if IRQ_ENABLE[5] is set. An
+acknowledge seen at an edge where s_axi_aresetn is low sets nothing, since the register file is held in reset.
 
 Writing 0 to UPDATE, and writes to read-only or unmapped addresses, change neither flag. A load started by
 UPDATE also satisfies the reload request left by a core reset (see below).
@@ -164,6 +172,22 @@ UPDATE also satisfies the reload request left by a core reset (see below).
 So a frame sees either all the settings of one update or none of them. Writing FRAME_SIZE or a strength table
 across an in_sof without UPDATE leaves that frame, and the frames after it, on the old settings. Writing more
 registers after UPDATE but before the in_sof cancels the load, and nothing changes until UPDATE is written again.
+
+Revisions
+~~~~~~~~~
+
+ID gives the revision of the register interface. Release 1.2 has revision 2, which adds the interrupt on a load
+of the settings, so that software no longer has to poll UPDATE. Releases 1.0 and 1.1 have revision 1, which
+differs only in these registers:
+
+==========  ==============  ==============================================================
+register    revision 1      revision 2
+==========  ==============  ==============================================================
+ID          0x44424601      0x44424602
+IRQ_STATUS  [4:0]           [5] UPDATE_DONE added
+IRQ_ENABLE  [4:0]           [5:0]
+irq         bits 4:0        bits 5:0
+==========  ==============  ==============================================================
 
 Resets and power-up
 -------------------
@@ -179,16 +203,22 @@ core_rst_n low (core reset alone)      out_valid falls in the next cycle and in_
                                        pipeline, histograms, search, lock and frame state are cleared; the core's
                                        copies of the settings return to the defaults. The AXI slave keeps
                                        answering, status registers read their reset values, and IRQ_STATUS,
-                                       GEOM_STATUS and the register values are kept.
+                                       GEOM_STATUS and the register values are kept. A load acknowledge
+                                       still running is cut short: if no axi_clk edge has seen it yet,
+                                       UPDATE_DONE stays as it was and the load stays pending, and the reload
+                                       after the reset sets UPDATE_DONE when it is taken.
 core_rst_n released                    the histograms are cleared in 256 cycles; a frame whose in_sof is taken
                                        earlier is not accumulated for the search. A reload is requested: at the
                                        next in_sof the core loads the registers if a load is pending, or if no
                                        write has been made since the last UPDATE; otherwise it keeps the
                                        defaults until UPDATE is written.
 s_axi_aresetn low (AXI reset alone)    every AXI ready is held low and the registers return to their reset
-                                       values. The pixel stream continues on the settings already loaded.
+                                       values, IRQ_STATUS and IRQ_ENABLE included, so irq falls. The pixel
+                                       stream continues on the settings already loaded. A load acknowledge
+                                       seen while the reset is held sets no UPDATE_DONE.
 s_axi_aresetn released                 a load of the defaults is pending, so the next in_sof loads them unless
-                                       software writes a shadowed register first.
+                                       software writes a shadowed register first, and that load sets
+                                       UPDATE_DONE.
 =====================================  ==========================================================================
 
 No port takes a transfer while the logic behind it is in reset, and an access in the first cycle after a reset
@@ -204,8 +234,12 @@ AXI write and AXI read of the same register       the write lands first and the 
 W1C write and a hardware set of the same bit      the bit stays set
 UPDATE = 1 and the core clearing the pending      the load stays pending, and the next in_sof loads again
 flag at an in_sof
-shadowed-register write and the core's load at    the core loads the values from before the write, and the
-an in_sof                                         write then marks the set incomplete
+shadowed-register write and the core's load at    the core loads the values from before the write, UPDATE_DONE is
+an in_sof                                         set, and the write then marks the set incomplete
+W1C of UPDATE_DONE and the load acknowledge       UPDATE_DONE stays set, and irq stays high if IRQ_ENABLE[5] is
+                                                  set
+IRQ_ENABLE write and the load acknowledge         both registers take their new values at that edge, and irq
+                                                  follows the new IRQ_ENABLE with UPDATE_DONE set
 AW before W, W before AW, or both together        each is accepted; the write happens when both have arrived
 in_sof during the search                          the search is aborted (SEARCH_ABORT) and the frame is not
                                                   accumulated
