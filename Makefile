@@ -45,8 +45,6 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-include eco/eco.mk
-
 SYNTH_INPUTS     := $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC)
 FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/config.mk flow/views.tcl flow/common.tcl flow/floorplan.tcl \
                     flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SDC_FUNC)
@@ -60,6 +58,8 @@ ECO_INPUTS       := $(BUILD)/routed.def flow/eco.tcl $(SDC_SHIFT) $(LATER_INPUTS
 XTALK_INPUTS     := $(BUILD)/eco.def flow/xtalk.tcl $(COUPLING_TERMS) $(SDC_SHIFT) $(LATER_INPUTS)
 FINISH_INPUTS    := $(BUILD)/xtalk.def flow/finish.tcl $(LATER_INPUTS)
 GDS_INPUTS       := $(BUILD)/final.def flow/gds.py flow/config.mk
+
+include eco/eco.mk
 
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(SYNTH_INPUTS))

@@ -40,3 +40,30 @@ $(ECO)/synth.v: $(ECO)/synth.stamp
 	$(call synthesize,$(DESIGN_NAME),$(SDC_FUNC),$@,$(ECO)/reports,$(ECO_RTL)) > $(ECO)/logs/synth.log 2>&1 \
 	  || { tail -20 $(ECO)/logs/synth.log; exit 1; }
 	@if $(call synthesis_log_errors,$(ECO)/logs/synth.log); then rm $@; exit 1; fi
+
+# The ECO on release 1.1's final layout, which must be the one that release 1.1 signed off
+ECO_LAYOUT        := $(ECO)/layout
+ECO_LAYOUT_INPUTS := $(BUILD)/final.def eco/revision2.tcl eco/release-1.1-def.sha256 $(LATER_INPUTS)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT)/final.gds
+
+$(ECO_LAYOUT)/eco.stamp: $(BUILD)/final.def FORCE
+	$(call stamp,$(ECO_LAYOUT_INPUTS))
+
+$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/eco.stamp
+	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
+	@sum=$$(sha256sum < $(BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$sum" != "$$(cat eco/release-1.1-def.sha256)" ]; then \
+	  echo "eco: $(BUILD)/final.def has sum $$sum, not release 1.1's $$(cat eco/release-1.1-def.sha256)"; exit 1; \
+	fi
+	ECO_START=$(BUILD)/final.def ECO_OUT=$(ECO_LAYOUT) ECO_REPORTS=$(ECO_LAYOUT)/reports \
+	  ECO_REPORT=$(ECO_LAYOUT)/reports/eco_revision2.txt SESSION_CORNER=slow \
+	  $(call layout,eco/revision2.tcl,$(ECO_LAYOUT)/logs/eco_revision2.log) > /dev/null 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/eco_revision2.log; rm -f $@; exit 1; }
+	@if $(call layout_log_errors,$(ECO_LAYOUT)/logs/eco_revision2.log); then rm $@; exit 1; fi
+	@cat $(ECO_LAYOUT)/reports/eco_revision2.txt
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/gds.py flow/config.mk
+	$(call gds_merge,flow/gds.py,$<,$@) > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }

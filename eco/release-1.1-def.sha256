@@ -1,0 +1,1 @@
+8a24aafade0309d85703d65a5f40373a85aaa9f3dd4e9cb269bfdbeafed35053
