@@ -365,6 +365,112 @@ the tie cell, connect them and its output on the metal layers, and, for a flop, 
 the nearest leaf net of the ``core_clk`` tree. The flop then also needs its SE and SI held low (or
 taken into a chain by a new ``scan_in`` hop) and its timing checked at both corners.
 
+Synthesis warnings
+------------------
+
+Synthesis of release 1.1 ends with warnings of four kinds that the sections above do not cover.
+None of them needs a change of the RTL or the constraints. The log lines and their codes are listed
+in Tools, section Synthesis warnings.
+
+Read past the end of the output FIFO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The output FIFO keeps 23 entries behind its output register (``store`` in ``dbf_output``) and names
+them with five-bit pointers, so synthesis warns that the read ``store[read_ptr]`` could pass entry 22.
+Simulation would give x there and the netlist any value. The read never gets there, because reset
+clears both pointers and each wraps from 22 to 0. ``make eco-proofs`` proves this by k-induction on
+the output FIFO alone, with every input free after a first cycle in reset. The proof
+(``tb/formal/output_fifo.sby``) is added to the patched copy by ``eco/formal.patch``, because
+``tb/`` stays as release 1.1 has it, and the copy's ``dbf_output`` is release 1.1's. It passes in
+about a second. The planted fault ``output_fifo_late_wrap`` of the release 1.2 sign-off configuration
+makes the read pointer wrap one entry late, and the base case then finds it at 23 after 26 steps. The equivalence check takes the x
+values of its reference as free (Tools, section Equivalence), and this read is one of their sources.
+
+Divided clock and the registers of the same edge
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``axi_clk`` is the divider flop ``u_clock_div.q`` through the test mux, and ``core_clk`` clocks that
+flop. A simulator updates it together with every other ``core_clk`` register of the edge and only
+then raises ``axi_clk``, so an ``axi_clk`` register takes the new value of a ``core_clk`` register
+written at that edge. Verilator, which runs the testbench for the sign-off command, and the
+project's own simulator both order it so (we checked each on a small test). On silicon the clock
+tree brings both clocks to their flops together (section Clock entry and port budgets), and an
+``axi_clk`` flop takes the value from before the edge, which is what timing checks. Synthesis warns
+at the divider and at 20 registers of the AXI slave and the register file. Fifteen of them take
+data only from AXI inputs and other ``axi_clk`` registers, which simulation and silicon order alike.
+The crossings are these:
+
+===================  =============================================  =====================================
+direction            registers                                      how the data are held
+===================  =============================================  =====================================
+core_clk to axi_clk  ``u_event_hold.events_held``, read by          two core cycles, so that exactly one
+                     ``irq_status``, ``geom_status`` and ``irq``    axi_clk edge takes each event
+core_clk to axi_clk  ``u_core_settings.load_done_held``, read by    two core cycles
+                     ``update_pending``
+core_clk to axi_clk  the status fields (grid lock, pitch and        levels, read into ``s_axi_rdata``
+                     phase, measured size, search cycles and busy)
+axi_clk to core_clk  ``u_regs.settings``, ``update_pending`` and    written at axi_clk edges alone and
+                     ``regs_dirty``, read by ``u_core_settings``    read by the core before they change,
+                                                                    in simulation as on silicon
+===================  =============================================  =====================================
+
+The core side writes its crossing registers at every edge, those where ``axi_clk`` rises among them,
+so there the RTL simulation runs one core cycle ahead of the silicon. An event pulse that starts at
+an ``axi_clk`` edge is taken at that edge in simulation and at the next one on silicon, and a status
+read that meets a change returns the new value in simulation and the old one on silicon. No event
+is lost or taken twice in either. The netlist simulations have no cell delays and derive
+``axi_clk`` from the same flop, so they order these crossings as the RTL simulation does. The
+sign-off command's gate-level simulation of the release 1.1 layout shows that they agree. It ran
+the 12 testbench runs on the synthesized and on the final netlist, each from three random starts and
+from all ones, and all 96 passed. It cannot show the silicon's order. That rests on the sign-off
+timing of the crossings, which takes setup in one core period and hold at the same edge.
+
+Clock gates from the barred list
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The netlist holds 200 of the kit's clock gate ``ICGx1_ASAP7_75t_R``, each the one cell of a
+``dbf_clock_gate``. 192 of them switch the columns of the bucket array, 4 the line buffers' SRAMs,
+and one each the column histogram, the row histogram, the search engine and the deringing lanes. The
+ASAP7 platform puts every ICG cell on its list of cells that no tool may choose, beside the scan
+flops, and the flow keeps both there, so that neither comes into the design unless it is meant to.
+The scan flops come in at the scan swap, and the clock gates where the RTL instantiates them. The
+list only stops a tool from choosing a cell. Synthesis keeps the instantiated gates under
+dont_touch, and no stage builds, adds or resizes a clock gate of its own. The gate is the kit's RVT
+cell, and synthesis reads RVT for these gates alone. In layout the scan step checks that every gate
+takes ``test_mode`` on its test enable, so that shift opens them all. The clock tree is built
+through the gates, and the six in front of the 24 SRAMs are then moved along the tree until the
+SRAMs are clocked the planned lead ahead of the flops. The final netlist holds the same 200 cells.
+
+Generated clock on a stand-in pin
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The functional constraints define ``axi_clk`` on the output pin of whatever drives the net
+``axi_clk``. Synthesis reads them before it maps the logic, when the net has two drivers in its
+view, the output pin of the kept module ``u_clock_div`` and a stand-in for the still unmapped test
+mux (``u_clock_div/_logic2019_/Y``). The stand-in has no counterpart in the netlist, hence the
+warning. In the synthesized netlist the net is driven by pin Y of ``_121192_``, an OA222x2 that forms
+the test mux, and keeps its name because synthesis is told to keep it. Synthesis still times
+``axi_clk``. Queried after mapping, with ideal clocks, it puts the clock on 387 registers, the same
+387 that the clock report counts, with these worst paths:
+
+=====================  ==========  ==========================================================================
+clocks                 slack       worst path
+=====================  ==========  ==========================================================================
+core_clk to axi_clk    +454.8 ps   ``u_grid.u_search.u_col_lock.locked`` to ``u_regs.u_slave.s_axi_rdata[0]``
+axi_clk to core_clk    +446.0 ps   ``u_regs.update_pending`` to ``u_core_settings.settings[31]``
+axi_clk to axi_clk     +1252.3 ps  ``u_regs.u_slave.read_word[6]`` to ``u_regs.u_slave.s_axi_rdata[1]``, in a
+                                   period of 1882 ps
+=====================  ==========  ==========================================================================
+
+The estimate report (``synth_estimate.txt``) gives the period of ``core_clk`` alone, and its latest
+paths all lie in ``core_clk``, so it cannot show this by itself. Layout and sign-off read the same
+constraint on the mapped netlist, where the query finds the one pin ``_121192_/Y``. The clock tree
+stage finds the divider from that pin and levels ``axi_clk`` with ``core_clk``, and the sign-off
+command's copy of the constraints defines ``axi_clk`` on ``_121192_/Y`` at SS, TT and FF, with
+``core_clk`` stopped at the mux's two bypass inputs. Release 1.1 therefore needs no fix. A test mux
+instantiated as a kit cell, as the clock gates are, would give synthesis a cell to keep by name, but
+it changes the netlist and waits for a later release.
+
 Determinism and renewal
 -----------------------
 
