@@ -377,14 +377,17 @@ scan-shift-broken: $(BUILD)/final.def scripts/scan_chains.py tb/scan_shift_tb.sv
 	$(call simulate_netlist,$(SCAN)/broken/files.f,,scan_shift_tb,1) > $(SCAN)/broken/sim.log 2>&1 \
 	  || { grep -m 4 'scan_shift_tb:' $(SCAN)/broken/sim.log; grep 'FAIL' $(SCAN)/broken/sim.log; exit 1; }
 
-# Spare cells of the final layout by group, checked against where placement fixed them
+# Spare cells of the final layout by group, checked against where placement fixed them. SPARES_USED
+# lists those that an ECO used.
 .PHONY: spares
+SPARES_USED :=
 SPARE_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 spares: $(BUILD)/final.def $(BUILD)/placed.def scripts/spare_list.py
 	python3 scripts/spare_list.py --def $(BUILD)/final.def --placed $(BUILD)/placed.def --lef $(SPARE_LEFS) \
-	  --cells '$(SPARE_GROUP_CELLS)' --groups $(SPARE_GROUPS) --report $(REPORTS)/spares.txt
+	  --cells '$(SPARE_GROUP_CELLS)' --groups $(SPARE_GROUPS) --report $(REPORTS)/spares.txt \
+	  $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # Hand-off views: GDS, abstract, netlist, SDC, the clock report, the spare cells, and Liberty and SPEF at
 # each corner, one corner a session
@@ -396,9 +399,13 @@ HANDOFF_VIEWS  := $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast
 HANDOFF_LARGE  := $(DESIGN_NAME).gds $(DESIGN_NAME).def $(DESIGN_NAME).v $(DESIGN_NAME)_slow.spef \
                   $(DESIGN_NAME)_fast.spef
 # Committed files that the layout and its large views are built from: the inputs of every stage from
-# synthesis to the GDS, the design's file list and the views' script. Trials, pictures and reports are
-# not among them, so a change to those leaves the committed sums standing.
-HANDOFF_INPUTS := $(sort design.json flow/handoff.tcl \
+# synthesis to the GDS, the design's file list and the views' script, and those of an ECO stage.
+# Trials, pictures and reports are not among them, so a change to those leaves the committed sums
+# standing. Release 1.1's views stay in a folder of their own, and the ECO's make puts release 1.2's
+# in handoff.
+HANDOFF_COMMITTED    := handoff/release-1.1
+HANDOFF_EXTRA_INPUTS :=
+HANDOFF_INPUTS := $(sort design.json flow/handoff.tcl $(HANDOFF_EXTRA_INPUTS) \
                     $(filter-out $(BUILD)/%,$(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) \
                       $(ROUTE_INPUTS) $(ECO_INPUTS) $(XTALK_INPUTS) $(FINISH_INPUTS) $(GDS_INPUTS)))
 
@@ -453,7 +460,7 @@ handoff: $(BUILD)/final.gds clock-report spares flow/handoff.tcl flow/corners.tc
 	python3 scripts/handoff_views.py header $(addprefix $(HANDOFF)/,$(filter-out %.sdc,$(HANDOFF_VIEWS))) \
 	  $$(ls $(HANDOFF)/spares.txt 2> /dev/null)
 	HANDOFF=$(HANDOFF) $(call openroad,scripts/check_handoff.tcl,$(LOGS)/check_handoff.log)
-	python3 scripts/handoff_views.py sums --out $(HANDOFF)/SHA256SUMS --committed handoff/SHA256SUMS \
+	python3 scripts/handoff_views.py sums --out $(HANDOFF)/SHA256SUMS --committed $(HANDOFF_COMMITTED)/SHA256SUMS \
 	  $(addprefix $(HANDOFF)/,$(HANDOFF_LARGE)) --inputs $(HANDOFF_INPUTS)
 
 # The hand-off checks on broken inputs, each of which must fail: one input budget of the func SDC 5 ps
@@ -483,8 +490,9 @@ handoff-broken:
 # After a legitimate change of the layout: the built views and their sums become the committed ones
 handoff-renew:
 	test -f $(HANDOFF)/SHA256SUMS || { echo "handoff-renew: run make handoff first"; exit 1; }
-	mkdir -p handoff
-	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS) SHA256SUMS) $$(ls $(HANDOFF)/spares.txt 2> /dev/null) handoff/
+	mkdir -p $(HANDOFF_COMMITTED)
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS) SHA256SUMS) $$(ls $(HANDOFF)/spares.txt 2> /dev/null) \
+	  $(HANDOFF_COMMITTED)/
 
 # Formal proofs that the equivalent mutants change no output, one .sby file a proof
 FORMAL     := build/formal
@@ -559,10 +567,11 @@ frame4k: $(FRAME4K_FILES) tests/cases/generate.py model/dbf_model.py
 # sign-off of the placed layout
 ci: model-test cases-check fourstate proofs bench check-floorplan equiv early
 
-# Sign-off: the layout to GDS, then the project's own checks and the sign-off command, in this
-# order. They run with -k so that a failing check still lets the others run and one pass lists
-# every miss.
-.PHONY: signoff signoff-run
+# Sign-off of release 1.2: release 1.1's layout to GDS, the ECO on it, then the project's own checks
+# and the sign-off command with the ECO's configuration, in this order. They run with -k so that a
+# failing check still lets the others run and one pass lists every miss. make signoff-1.1 signs off
+# release 1.1 with the base configuration.
+.PHONY: signoff signoff-run signoff-1.1 signoff-1.1-run
 # The layout runs at the pinned NUM_CORES, since its results repeat exactly only at a fixed thread count,
 # and the sign-off command takes SIGNOFF_CORES. SIGNOFF_ARGS passes --release or --record.
 SIGNOFF_CORES ?= 8
@@ -570,13 +579,22 @@ SIGNOFF_ARGS  ?=
 
 signoff:
 	$(MAKE) final
-	$(MAKE) -k -j1 check-targets check-ports scan-shift fourstate proofs equiv handoff frame4k signoff-run
+	$(MAKE) eco-final
+	$(MAKE) -k -j1 eco-nets eco-registers eco-check-targets eco-check-ports eco-scan-shift eco-fourstate \
+	  eco-proofs eco-model-test eco-bench-revision1 eco-mutants eco-handoff eco-frame4k signoff-run
 
 signoff-run:
+	signoff run signoff/dbf_rev2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff-1.1:
+	$(MAKE) final
+	$(MAKE) -k -j1 check-targets check-ports scan-shift fourstate proofs equiv handoff frame4k signoff-1.1-run
+
+signoff-1.1-run:
 	signoff run signoff/dbf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(BUILD) build/signoff/dbf.early
+	rm -rf $(BUILD) $(ECO) build/signoff/dbf.early
 
 # The README's pictures of the routed and the placed layout, copied from the build
 doc/layout.png: $(REPORTS)/final.png

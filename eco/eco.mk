@@ -1,17 +1,22 @@
 # Release 1.2: register interface revision 2 as a metal-only change of release 1.1's routed layout.
 # rtl/, model/ and tb/ stay as release 1.1 has them. The patches in eco/ are applied to a copy in
-# $(ECO)/src, which the reference synthesis, the testbench and the ECO's sign-off read.
+# $(ECO_SRC), which the reference synthesis, the testbench and the ECO's sign-off read.
 
 ECO         := build/eco
 ECO_SRC     := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_LAYOUT  := $(ECO)/layout
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/formal.patch
 ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+
+# The checks of the ECO layout run in a make of their own whose build folder is $(ECO_LAYOUT). Its
+# layout is taken as built, so that no stage of release 1.1's flow runs there.
+ifneq ($(BUILD),$(ECO_LAYOUT))
 
 # The copy is remade when the content of the frozen sources or of a patch changes
 ECO_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tb/formal/*)) $(ECO_PATCHES) \
                      design.json eco/design.py
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth eco-registers
 eco-source: $(ECO)/design.json
 
 $(ECO)/source.stamp: FORCE
@@ -41,29 +46,93 @@ $(ECO)/synth.v: $(ECO)/synth.stamp
 	  || { tail -20 $(ECO)/logs/synth.log; exit 1; }
 	@if $(call synthesis_log_errors,$(ECO)/logs/synth.log); then rm $@; exit 1; fi
 
-# The ECO on release 1.1's final layout, which must be the one that release 1.1 signed off
-ECO_LAYOUT        := $(ECO)/layout
-ECO_LAYOUT_INPUTS := $(BUILD)/final.def eco/revision2.tcl eco/release-1.1-def.sha256 $(LATER_INPUTS)
+# Its registers differ from release 1.1's by exactly the two new flops
+ECO_NEW_REGISTERS := u_regs.irq_status[5]$$_SDFF_PP0_ u_regs.irq_enable[5]$$_SDFF_PP0_
 
-.PHONY: eco-layout
+eco-registers: $(BUILD)/synth.v $(ECO)/synth.v scripts/compare_registers.py
+	python3 scripts/compare_registers.py $(BUILD)/synth.v $(ECO)/synth.v --added $(addprefix ',$(addsuffix ',$(ECO_NEW_REGISTERS)))
+
+# The ECO on release 1.1's final layout, which must be the one that release 1.1 signed off
+ECO_LAYOUT_INPUTS := $(BUILD)/final.def eco/revision2.tcl eco/release-1.1-def.sha256 scripts/eco_nets.py \
+                     $(LATER_INPUTS)
+ECO_NETS          = python3 scripts/eco_nets.py --netlist $(BUILD)/final.v --script eco/revision2.tcl \
+                      --liberty $(PLATFORM_DIR)/lib/NLDM
+
+.PHONY: eco-layout eco-nets eco-final
 eco-layout: $(ECO_LAYOUT)/final.gds
+eco-final: eco-source eco-synth eco-layout
+
+# The function of each net that synthesis named and the ECO script relies on
+eco-nets: $(BUILD)/final.def
+	$(ECO_NETS)
 
 $(ECO_LAYOUT)/eco.stamp: $(BUILD)/final.def FORCE
 	$(call stamp,$(ECO_LAYOUT_INPUTS))
 
+# The placement is release 1.1's, so its placed DEF stands for the ECO layout's in the spare check.
 $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/eco.stamp
 	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
 	@sum=$$(sha256sum < $(BUILD)/final.def | cut -d' ' -f1); \
 	if [ "$$sum" != "$$(cat eco/release-1.1-def.sha256)" ]; then \
 	  echo "eco: $(BUILD)/final.def has sum $$sum, not release 1.1's $$(cat eco/release-1.1-def.sha256)"; exit 1; \
 	fi
+	$(ECO_NETS) > $(ECO_LAYOUT)/reports/eco_nets.txt || { cat $(ECO_LAYOUT)/reports/eco_nets.txt; exit 1; }
 	ECO_START=$(BUILD)/final.def ECO_OUT=$(ECO_LAYOUT) ECO_REPORTS=$(ECO_LAYOUT)/reports \
-	  ECO_REPORT=$(ECO_LAYOUT)/reports/eco_revision2.txt SESSION_CORNER=slow \
-	  $(call layout,eco/revision2.tcl,$(ECO_LAYOUT)/logs/eco_revision2.log) > /dev/null 2>&1 \
+	  ECO_REPORT=$(ECO_LAYOUT)/reports/eco_revision2.txt ECO_USED=$(ECO_LAYOUT)/reports/spares_used.txt \
+	  SESSION_CORNER=slow $(call layout,eco/revision2.tcl,$(ECO_LAYOUT)/logs/eco_revision2.log) > /dev/null 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT)/logs/eco_revision2.log; rm -f $@; exit 1; }
 	@if $(call layout_log_errors,$(ECO_LAYOUT)/logs/eco_revision2.log); then rm $@; exit 1; fi
+	cp $(BUILD)/placed.def $(ECO_LAYOUT)/placed.def
 	@cat $(ECO_LAYOUT)/reports/eco_revision2.txt
 
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/gds.py flow/config.mk
 	$(call gds_merge,flow/gds.py,$<,$@) > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+
+# The project's own checks on the ECO layout and the patched sources
+ECO_HANDOFF_INPUTS := eco/revision2.tcl eco/release-1.1-def.sha256 scripts/eco_nets.py
+ECO_MAKE_FLAGS :=
+ECO_MAKE = $(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) BUILD=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.def -o $(ECO_LAYOUT)/final.gds \
+  -o $(ECO_LAYOUT)/placed.def FLOORPLAN_REPORT=$(BUILD)/reports/floorplan.txt SCAN=$(ECO)/scan \
+  SPARES_USED=$(ECO_LAYOUT)/reports/spares_used.txt HANDOFF_COMMITTED=handoff \
+  HANDOFF_EXTRA_INPUTS="$(ECO_HANDOFF_INPUTS)"
+
+.PHONY: eco-check-targets eco-check-ports eco-scan-shift eco-spares eco-handoff eco-handoff-renew eco-clock-report \
+        eco-fourstate eco-frame4k eco-proofs eco-coupling eco-coupling-estimate eco-port-paths eco-model-test
+
+eco-check-targets eco-check-ports eco-scan-shift eco-spares eco-handoff eco-handoff-renew eco-clock-report \
+eco-coupling eco-port-paths: eco-%:
+	$(ECO_MAKE) $*
+
+eco-coupling-estimate:
+	$(ECO_MAKE) SIGNOFF_TIMING=build/signoff/dbf_rev2/timing coupling-estimate
+
+eco-fourstate: eco-source
+	$(MAKE) --no-print-directory RTL="$(ECO_RTL)" FOURSTATE=$(ECO)/fourstate \
+	  FOURSTATE_FILES="$(ECO_RTL) $(addprefix $(ECO_SRC)/tb/,models/icg_model.sv models/fakeram_256x64.sv \
+	    models/fakeram_256x128.sv fourstate_tb.sv)" fourstate
+
+eco-frame4k: eco-source
+	$(MAKE) --no-print-directory FRAME4K=$(ECO)/frame4k \
+	  FRAME4K_FILES="$(ECO_RTL) $(addprefix $(ECO_SRC)/tb/,models/icg_model.sv models/fakeram_256x64.sv \
+	    models/fakeram_256x128.sv dbf_frame4k_tb.sv)" frame4k
+
+eco-model-test: eco-source
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
+
+# The proofs of the patched copy, run from inside it, since their file lists count from the root
+eco-proofs: eco-source
+	@mkdir -p $(ECO)/formal
+	@failed=0; \
+	for file in $$(cd $(ECO_SRC) && ls tb/formal/*.sby); do \
+	  name=$$(basename $$file .sby); \
+	  if (cd $(ECO_SRC) && sby -f -d $(abspath $(ECO))/formal/$$name $$file) > $(ECO)/formal/$$name.log 2>&1 \
+	     && grep -q '^PASS' $(ECO)/formal/$$name/status; then \
+	    grep -h 'DONE' $(ECO)/formal/$$name.log; \
+	  else \
+	    echo "proofs: $$name did not pass"; tail -8 $(ECO)/formal/$$name.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+endif

@@ -334,6 +334,11 @@ connect $read_mux(1) B2 [eco_net read_data1_new]
 
 set touched [lsort -unique $touched]
 puts $report "spares used: [llength $used]"
+set used_list [open $::env(ECO_USED) w]
+foreach inst $used {
+  puts $used_list [$inst getName]
+}
+close $used_list
 puts $report "nets touched: [llength $touched]"
 foreach net $touched {
   puts $report "  [$net getName]"

@@ -116,7 +116,7 @@ def expected_cells(spec):
     return cells
 
 
-def check(final, placed, lef, cells, groups):
+def check(final, placed, lef, cells, groups, used):
     components, pins, units = final
     sizes, inputs = lef
     problems = []
@@ -152,16 +152,26 @@ def check(final, placed, lef, cells, groups):
             if spares[name][2:] != placed_components[name][2:]:
                 problems.append(f"{name} moved from {placed_components[name][2:]} to {spares[name][2:]}")
         for key, net in placed_pins.items():
-            if key[0] in spares and pins.get(key) != net:
+            if key[0] in spares and key[0] not in used and pins.get(key) != net:
                 problems.append(f"{key[0]}/{key[1]} was on {net}, now on {pins.get(key)}")
     for name, (master, status, *_) in sorted(spares.items()):
         if status != "FIXED":
             problems.append(f"{name} is {status}, not FIXED")
 
-    # Every input on a tie net of its own group, and the ties on nothing else
+    # Every input of a spare left on a tie net of its own group, and the ties on nothing else. A
+    # spare that an ECO used has left its ties for the logic.
+    for name in sorted(used - set(spares)):
+        problems.append(f"{name} is listed as used but is no spare of the layout")
+    for name in sorted(used & set(spares)):
+        master = spares[name][0]
+        left = [pin for pin in sorted(inputs[master]) if TIE_NET.match(pins.get((name, pin)) or "")]
+        if len(left) == len(inputs[master]):
+            problems.append(f"{name} is listed as used but has every input on a tie net")
     for name, (master, *_) in sorted(spares.items()):
         if master not in inputs and master not in sizes:
             problems.append(f"{name}: master {master} is not in the LEF")
+            continue
+        if name in used:
             continue
         group = SPARE_NAME.match(name).group(1) if SPARE_NAME.match(name) else None
         for pin in sorted(inputs[master]):
@@ -209,6 +219,7 @@ def main():
     parser.add_argument("--cells", required=True, help="cells of one group, as MASTER:COUNT words")
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--report", help="table of the spare cells")
+    parser.add_argument("--used", help="spare cells that an ECO used, one name a line")
     args = parser.parse_args()
 
     try:
@@ -216,7 +227,16 @@ def main():
         lef = read_lef(args.lef)
         final = read_def(args.final)
         placed = read_def(args.placed) if args.placed else None
-        spares, centres, spare_area, logic_area, farthest, problems = check(final, placed, lef, cells, args.groups)
+        used = set()
+        if args.used:
+            try:
+                used = set(Path(args.used).read_text().split())
+            except OSError as error:
+                raise SpareError(f"cannot read the used spares {args.used}: {error.strerror}")
+            if not used:
+                raise SpareError(f"{args.used} lists no spare")
+        spares, centres, spare_area, logic_area, farthest, problems = check(final, placed, lef, cells, args.groups,
+                                                                            used)
     except SpareError as error:
         sys.exit(f"spare_list: FAIL: {error}")
 
@@ -232,11 +252,18 @@ def main():
                f"({100 * spare_area / (logic_area + spare_area):.2f}% of {logic_area + spare_area:.0f} um2 of "
                f"cells without taps and fill), farthest logic cell {farthest[0]:.1f} um from a group "
                f"({farthest[1]})")
+    if used:
+        summary += f", {len(used)} used"
     if args.report:
-        lines = [f"# {args.final}: {summary}", f"{'group':>5}  {'cell':<20} {'instance':<24} {'x_um':>8} {'y_um':>8}"]
+        lines = [f"# {args.final}: {summary}"]
+        if used:
+            left = Counter(SPARE_NAME.match(name).group(1) for name in spares if name not in used)
+            lines.append("# spares left by group: " + " ".join(f"{group}:{left[group]}" for group in sorted(left)))
+        lines.append(f"{'group':>5}  {'cell':<20} {'instance':<24} {'x_um':>8} {'y_um':>8}" + ("  use" if used else ""))
         for name, (master, _, x, y, _) in sorted(spares.items()):
             group = SPARE_NAME.match(name).group(1)
-            lines.append(f"{group:>5}  {master:<20} {name:<24} {x / units:8.3f} {y / units:8.3f}")
+            mark = ("  used" if name in used else "  free") if used else ""
+            lines.append(f"{group:>5}  {master:<20} {name:<24} {x / units:8.3f} {y / units:8.3f}{mark}")
         Path(args.report).write_text("\n".join(lines) + "\n")
     print(f"spare_list: PASS: {summary}")
 

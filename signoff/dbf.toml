@@ -120,33 +120,33 @@ release = true
 
 # Hand-off package: the committed views must equal those that make handoff writes from the final layout
 [[rebuilt]]
-committed = "handoff/dbf.lef"
+committed = "handoff/release-1.1/dbf.lef"
 built = "build/dbf/handoff/dbf.lef"
 
 [[rebuilt]]
-committed = "handoff/dbf_slow.lib"
+committed = "handoff/release-1.1/dbf_slow.lib"
 built = "build/dbf/handoff/dbf_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/dbf_fast.lib"
+committed = "handoff/release-1.1/dbf_fast.lib"
 built = "build/dbf/handoff/dbf_fast.lib"
 
 [[rebuilt]]
-committed = "handoff/dbf_func.sdc"
+committed = "handoff/release-1.1/dbf_func.sdc"
 built = "build/dbf/handoff/dbf_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/dbf_shift.sdc"
+committed = "handoff/release-1.1/dbf_shift.sdc"
 built = "build/dbf/handoff/dbf_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/clock_report.txt"
+committed = "handoff/release-1.1/clock_report.txt"
 built = "build/dbf/handoff/clock_report.txt"
 
 [[rebuilt]]
-committed = "handoff/SHA256SUMS"
+committed = "handoff/release-1.1/SHA256SUMS"
 built = "build/dbf/handoff/SHA256SUMS"
 
 [[rebuilt]]
-committed = "handoff/spares.txt"
+committed = "handoff/release-1.1/spares.txt"
 built = "build/dbf/handoff/spares.txt"
