@@ -69,7 +69,8 @@ eco-nets: $(BUILD)/final.def
 $(ECO_LAYOUT)/eco.stamp: $(BUILD)/final.def FORCE
 	$(call stamp,$(ECO_LAYOUT_INPUTS))
 
-# The placement is release 1.1's, so its placed DEF stands for the ECO layout's in the spare check.
+# The placement and the scan chains are release 1.1's, so its placed DEF, floorplan report and chain
+# report stand for the ECO layout's.
 $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/eco.stamp
 	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
 	@sum=$$(sha256sum < $(BUILD)/final.def | cut -d' ' -f1); \
@@ -83,6 +84,7 @@ $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/eco.stamp
 	  || { tail -20 $(ECO_LAYOUT)/logs/eco_revision2.log; rm -f $@; exit 1; }
 	@if $(call layout_log_errors,$(ECO_LAYOUT)/logs/eco_revision2.log); then rm $@; exit 1; fi
 	cp $(BUILD)/placed.def $(ECO_LAYOUT)/placed.def
+	cp $(BUILD)/reports/floorplan.txt $(BUILD)/reports/scan_chains.txt $(ECO_LAYOUT)/reports/
 	@cat $(ECO_LAYOUT)/reports/eco_revision2.txt
 
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/gds.py flow/config.mk
@@ -93,7 +95,7 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/gds.py flow/config.mk
 ECO_HANDOFF_INPUTS := eco/revision2.tcl eco/release-1.1-def.sha256 scripts/eco_nets.py
 ECO_MAKE_FLAGS :=
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) BUILD=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.def -o $(ECO_LAYOUT)/final.gds \
-  -o $(ECO_LAYOUT)/placed.def FLOORPLAN_REPORT=$(BUILD)/reports/floorplan.txt SCAN=$(ECO)/scan \
+  -o $(ECO_LAYOUT)/placed.def SCAN=$(ECO)/scan \
   SPARES_USED=$(ECO_LAYOUT)/reports/spares_used.txt HANDOFF_COMMITTED=handoff \
   HANDOFF_EXTRA_INPUTS="$(ECO_HANDOFF_INPUTS)"
 
@@ -103,6 +105,17 @@ ECO_MAKE = $(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) BUILD=$(ECO_LAYOUT) -o
 eco-check-targets eco-check-ports eco-scan-shift eco-spares eco-handoff eco-handoff-renew eco-clock-report \
 eco-coupling eco-port-paths: eco-%:
 	$(ECO_MAKE) $*
+
+# Sign-off slack at the ends that the ECO reaches, against a sign-off run of release 1.1. Run after
+# both sign-off runs.
+ECO_BASE_TIMING := build/signoff/dbf/timing
+ECO_ENDS        := u_regs.irq$$*/D u_regs.u_slave.s_axi_rdata[0]$$*/D u_regs.u_slave.s_axi_rdata[1]$$*/D \
+                   u_regs.u_slave.s_axi_rdata[5]$$*/D spare_22_sdfhx1_*/D irq
+
+.PHONY: eco-paths
+eco-paths: scripts/eco_paths.py
+	python3 scripts/eco_paths.py --before $(ECO_BASE_TIMING) --after build/signoff/dbf_rev2/timing \
+	  --ends $(foreach end,$(ECO_ENDS),'$(end)') | tee $(ECO_LAYOUT)/reports/eco_paths.txt
 
 eco-coupling-estimate:
 	$(ECO_MAKE) SIGNOFF_TIMING=build/signoff/dbf_rev2/timing coupling-estimate
