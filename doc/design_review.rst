@@ -139,3 +139,65 @@ Not changed
 * Insertion delay and skew are measured by the project's own clock report against 350 ps, 420 ps and 80 ps,
   because the sign-off command counts one level's registers and not the SRAM clock pins.
 * Column bins saturate at 16 bits when SEARCH_FRAMES is large, as the requirements specify.
+
+Release 1.2: register interface revision 2
+------------------------------------------
+
+The ECO plan of release 1.2 was reviewed by reading the requirements, the revised register interface and the plan
+(the RTL patch, the spare cells and groups, the nets that the ECO joins) and working concrete cases through it:
+each meeting that the interface document names, each reset alone at the cycle of a load and one and two cycles
+after it in both phases of axi_clk, the new flops in scan shift and their hold, the clock of a spare flop, and the
+boolean function of every gate of the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan carried no testbench or model change. The patched copy's testbench still expected ID 0x44424601 and
+       a W1C of 0x1F to clear IRQ_STATUS, which every load now leaves at 0x20, so the bench failed on the patched
+       RTL and on every netlist, and no test reached the new logic.
+     - serious
+     - ``eco/tb.patch`` and ``eco/model.patch`` bring the bench and the model to revision 2, with directed tests of
+       every row of the revision table and every meeting.
+     - the testbench runs on the patched RTL; ``make eco-bench-revision1`` (the patched bench fails on revision 1);
+       ``make eco-mutants``
+   * - E2
+     - An in_sof taken while s_axi_aresetn alone is low: the interface document said that the pixel stream keeps
+       the settings already loaded, but the register file in reset holds a pending load of the defaults, so the
+       core loads them (CTRL read 1011 in the core after such a frame, against 0 loaded before).
+     - serious
+     - The AXI reset row of the interface document states the load of the defaults, and that it sets no
+       UPDATE_DONE. The RTL is unchanged, as in revision 1.
+     - axi_reset run of the patched testbench
+   * - E3
+     - s_axi_aresetn released while a load acknowledge is high: the first edge after the reset sees it, so
+       UPDATE_DONE is set and UPDATE reads 0, while the release row said that a load of the defaults is pending.
+     - moderate
+     - The release row states this outcome.
+     - axi_reset run of the patched testbench
+   * - E4
+     - A W1C of UPDATE_DONE in the cycle of the acknowledge, with the bit clear before: the bit is set and irq rises,
+       where the row said that the bit "stays" set and irq "stays" high.
+     - minor
+     - The row says that the bit is set after that edge, and irq is high after it when enabled.
+     - registers run of the patched testbench
+   * - E5
+     - An AXI read of IRQ_STATUS or UPDATE whose data are taken at the edge of the acknowledge had no stated outcome.
+     - minor
+     - A row of the concurrent requests: the read returns the values from before the edge, and irq rises at it.
+     - registers run of the patched testbench
+
+The cases that showed no fault: the ID change touches bits 0 and 1 only, and the gates give them at address 0 and
+leave the other 1,023 read addresses as they were; a load in the same axi_clk cycle as a cancelling write, with the
+core edge in mid-cycle and on the landing edge; the set winning over a W1C; an IRQ_ENABLE write in the cycle of the
+acknowledge; a core reset at the load and one and two cycles after it in both phases; an AXI reset while the
+acknowledge is high; the reload after each reset and after a cancelled load; the new flops in shift, whose outputs
+reach no scan input, scan enable or clock pin, and their known value after reset; their clock, a rising-edge leaf of
+the axi_clk tree that carries core_clk in test mode; and each of the 19 gates against the patched RTL, with the seven
+named nets and the nets found by query. Hold of the new paths is left to sign-off, since the ECO adds no hold cells.

@@ -214,11 +214,15 @@ core_rst_n released                    the histograms are cleared in 256 cycles;
                                        defaults until UPDATE is written.
 s_axi_aresetn low (AXI reset alone)    every AXI ready is held low and the registers return to their reset
                                        values, IRQ_STATUS and IRQ_ENABLE included, so irq falls. The pixel
-                                       stream continues on the settings already loaded. A load acknowledge
-                                       seen while the reset is held sets no UPDATE_DONE.
+                                       stream continues. The reset values include a pending load of the
+                                       defaults, so an in_sof taken while the reset is held loads the defaults
+                                       into the core. A load acknowledge seen while the reset is held sets no
+                                       UPDATE_DONE.
 s_axi_aresetn released                 a load of the defaults is pending, so the next in_sof loads them unless
                                        software writes a shadowed register first, and that load sets
-                                       UPDATE_DONE.
+                                       UPDATE_DONE. If the core took a load in the last cycle of the reset, the
+                                       first edge after it sees the acknowledge: UPDATE_DONE is set, UPDATE
+                                       reads 0 and the defaults are already loaded.
 =====================================  ==========================================================================
 
 No port takes a transfer while the logic behind it is in reset, and an access in the first cycle after a reset
@@ -236,10 +240,14 @@ UPDATE = 1 and the core clearing the pending      the load stays pending, and th
 flag at an in_sof
 shadowed-register write and the core's load at    the core loads the values from before the write, UPDATE_DONE is
 an in_sof                                         set, and the write then marks the set incomplete
-W1C of UPDATE_DONE and the load acknowledge       UPDATE_DONE stays set, and irq stays high if IRQ_ENABLE[5] is
-                                                  set
+W1C of UPDATE_DONE and the load acknowledge       UPDATE_DONE is set after that edge, and irq is high after it
+                                                  if IRQ_ENABLE[5] is set
 IRQ_ENABLE write and the load acknowledge         both registers take their new values at that edge, and irq
                                                   follows the new IRQ_ENABLE with UPDATE_DONE set
+AXI read of IRQ_STATUS or UPDATE whose data are   the read returns the values from before the edge (UPDATE_DONE
+taken at the edge of the load acknowledge         0, UPDATE 1), while irq rises at that edge if IRQ_ENABLE[5] is
+                                                  set; the same holds for the other IRQ_STATUS bits and their
+                                                  hardware sets
 AW before W, W before AW, or both together        each is accepted; the write happens when both have arrived
 in_sof during the search                          the search is aborted (SEARCH_ABORT) and the frame is not
                                                   accumulated
