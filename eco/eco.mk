@@ -5,6 +5,7 @@
 ECO         := build/eco
 ECO_SRC     := $(ECO)/src
 ECO_LAYOUT  := $(ECO)/layout
+ECO_CASES   := $(ECO)/cases
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/formal.patch
 ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
@@ -16,8 +17,8 @@ ifneq ($(BUILD),$(ECO_LAYOUT))
 ECO_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tb/formal/*)) $(ECO_PATCHES) \
                      design.json eco/design.py
 
-.PHONY: eco-source eco-synth eco-registers
-eco-source: $(ECO)/design.json
+.PHONY: eco-source eco-synth eco-registers eco-bench-revision1 eco-mutants
+eco-source: $(ECO)/design.json $(ECO)/cases.log
 
 $(ECO)/source.stamp: FORCE
 	$(call stamp,$(ECO_SOURCE_INPUTS))
@@ -30,7 +31,17 @@ $(ECO)/design.json: $(ECO)/source.stamp
 	  patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch > /dev/null \
 	    || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	python3 eco/design.py design.json $(ECO_SRC) $@
+	python3 eco/design.py design.json $(ECO_SRC) $@ --cases $(ECO_CASES)
+
+# The patched testbench reads its cases from $(ECO_CASES), which the generator writes from the
+# patched model. Revision 2 changes the expected ID and IRQ_ENABLE of the registers case and adds
+# UPDATE_DONE checks, while tests/cases stays as release 1.1's testbench reads it.
+$(ECO)/cases.stamp: $(ECO)/design.json FORCE
+	$(call stamp,tests/cases/generate.py $(ECO_SRC)/model/dbf_model.py)
+
+$(ECO)/cases.log: $(ECO)/cases.stamp
+	rm -rf $(ECO_CASES)
+	python3 tests/cases/generate.py --model $(ECO_SRC)/model --out $(ECO_CASES) > $@ 2>&1 || { cat $@; exit 1; }
 
 # Reference netlist: the patched RTL through the same synthesis script and settings
 ECO_SYNTH_INPUTS := $(ECO_RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC)
@@ -147,5 +158,88 @@ eco-proofs: eco-source
 	  fi; \
 	done; \
 	exit $$failed
+
+# Testbench runs outside the sign-off command. A design JSON gives the RTL, the testbench and its
+# runs, and the macro and clock gate models come from the patched copy.
+ECO_MODELS := $(ECO_SRC)/tb/models/icg_model.sv $(ECO_SRC)/tb/models/fakeram_256x64.sv \
+              $(ECO_SRC)/tb/models/fakeram_256x128.sv
+
+eco_bench_files = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+                  print("\n".join(design["files"] + sys.argv[2:] + design["bench"]["files"]))' $(1) $(ECO_MODELS)
+eco_bench_runs  = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1)
+
+# A run passes as the sign-off command judges it: BENCH PASS last, and no BENCH FAIL. A run that
+# printed neither did not run at all. The simulator's own messages go to a file of their own.
+eco_run_passed = { test "$$(tail -n 1 $(1))" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(1); }
+eco_run_judged = grep -q -E '^(BENCH PASS|BENCH FAIL)' $(1)
+
+# The patched testbench and model on release 1.1's RTL, which must fail. It fails if any run fails,
+# and the failing lines are printed.
+ECO_REVISION1 := $(ECO)/revision1
+
+$(ECO)/design_revision1.json: $(ECO)/design.json eco/design.py
+	python3 eco/design.py design.json $(ECO_SRC) $@ --cases $(ECO_CASES) --frozen-rtl
+
+eco-bench-revision1: $(ECO)/design_revision1.json $(ECO)/cases.log
+	@rm -rf $(ECO_REVISION1)
+	@mkdir -p $(ECO_REVISION1)
+	@$(call eco_bench_files,$<) > $(ECO_REVISION1)/files.f
+	@$(call eco_bench_runs,$<) > $(ECO_REVISION1)/runs.txt
+	@failed=0; runs=0; \
+	while read -r plusargs; do \
+	  runs=$$((runs + 1)); log=$(ECO_REVISION1)/run$$runs.log; \
+	  $(call simulate,$(ECO_REVISION1)/files.f,$$plusargs,dbf_tb,1) > $$log 2> $$log.stderr || true; \
+	  if ! $(call eco_run_judged,$$log); then \
+	    echo "eco-bench-revision1: $$plusargs did not run, see $$log"; tail -5 $$log.stderr; exit 1; \
+	  elif $(call eco_run_passed,$$log); then \
+	    echo "eco-bench-revision1: $$plusargs passes"; \
+	  else \
+	    failed=$$((failed + 1)); echo "eco-bench-revision1: $$plusargs fails"; grep 'BENCH FAIL' $$log; \
+	  fi; \
+	done < $(ECO_REVISION1)/runs.txt; \
+	echo "eco-bench-revision1: $$failed of $$runs runs fail on release 1.1's RTL"; \
+	test $$failed -gt 0
+
+# Hand mutants of the revision 2 lines of dbf_regs.sv, each applied to the patched RTL. The runs
+# that hold the revision 2 tests run on each, in turn, until one fails. A mutant is killed when a
+# run prints BENCH FAIL, and every run must pass with no mutant on.
+ECO_MUTANTS      := $(sort $(wildcard tests/cases/eco_mutants/*.patch))
+ECO_MUTANT_RUNS  := +test=registers +test=core_reset +test=axi_reset
+ECO_MUTANT_BUILD := $(ECO)/mutants
+
+eco-mutants: $(ECO)/design.json $(ECO)/cases.log
+	@rm -rf $(ECO_MUTANT_BUILD)
+	@mkdir -p $(ECO_MUTANT_BUILD)/none
+	@$(call eco_bench_files,$<) > $(ECO_MUTANT_BUILD)/none/files.f
+	@for plusargs in $(ECO_MUTANT_RUNS); do \
+	  log=$(ECO_MUTANT_BUILD)/none/$${plusargs#+test=}.log; \
+	  $(call simulate,$(ECO_MUTANT_BUILD)/none/files.f,$$plusargs,dbf_tb,1) > $$log 2> $$log.stderr || true; \
+	  $(call eco_run_passed,$$log) || { echo "eco-mutants: $$plusargs fails with no mutant on"; \
+	    grep 'BENCH FAIL' $$log || tail -5 $$log.stderr; exit 1; }; \
+	done
+	@test -n "$(ECO_MUTANTS)" || { echo "eco-mutants: no mutant in tests/cases/eco_mutants"; exit 1; }
+	@survivors=0; \
+	for mutant in $(ECO_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); folder=$(ECO_MUTANT_BUILD)/$$name; \
+	  mkdir -p $$folder; cp -r $(ECO_SRC)/rtl $$folder/; \
+	  patch -d $$folder -p1 --fuzz=0 --no-backup-if-mismatch < $$mutant > /dev/null \
+	    || { echo "eco-mutants: $$mutant does not apply"; exit 1; }; \
+	  $(call eco_bench_files,$<) | sed "s|^$(ECO_SRC)/rtl/|$$folder/rtl/|" > $$folder/files.f; \
+	  killer=""; \
+	  for plusargs in $(ECO_MUTANT_RUNS); do \
+	    log=$$folder/$${plusargs#+test=}.log; \
+	    $(call simulate,$$folder/files.f,$$plusargs,dbf_tb,1) > $$log 2> $$log.stderr || true; \
+	    $(call eco_run_judged,$$log) || { echo "eco-mutants: $$name did not run, see $$log"; \
+	      tail -5 $$log.stderr; exit 1; }; \
+	    if ! $(call eco_run_passed,$$log); then killer=$$plusargs; break; fi; \
+	  done; \
+	  if [ -n "$$killer" ]; then \
+	    echo "eco-mutants: $$name killed by $$killer: $$(grep -m 1 'BENCH FAIL' $$log)"; \
+	  else \
+	    survivors=$$((survivors + 1)); echo "eco-mutants: $$name SURVIVES"; \
+	  fi; \
+	done; \
+	echo "eco-mutants: $$survivors of $(words $(ECO_MUTANTS)) mutants survive"; \
+	test $$survivors -eq 0
 
 endif
