@@ -47,14 +47,16 @@ if {[dict get $sense slow] ne [dict get $sense fast]} {
 # OpenSTA keeps one reference pin for each port and clock edge, so -max and -min must share it. No
 # register need match the SS pick at SS and the FF pick at FF at once (on one layout the best missed
 # by 2 ps), so the outputs take the SS pick itself, which keeps setup exact, and each -min budget is
-# moved by the gap between its late arrival at FF, which is what hold reads, and the FF pick's.
+# moved by the gap between its early arrival at FF, which is what an output's hold check reads, and
+# the FF pick's. The late arrival served while the two picks had the same spread, and left 1.2 ps
+# on a layout where they did not.
 proc output_reference {clock} {
   lassign [dict get $::references $clock slow] setup_pin
   lassign [dict get $::references $clock fast] hold_pin hold_early hold_late
   if {![dict exists $::arrivals $clock $setup_pin fast]} {
     error "write_handoff_sdc: the SS pick $setup_pin of $clock has no arrival at FF"
   }
-  set gap [expr {[lindex [dict get $::arrivals $clock $setup_pin fast] 1] - $hold_late}]
+  set gap [expr {[lindex [dict get $::arrivals $clock $setup_pin fast] 0] - $hold_early}]
   list $gap $setup_pin
 }
 
@@ -85,7 +87,7 @@ foreach line [split [string trimright [read_file $source_sdc] \n] \n] {
     lassign [dict get $references $clock fast] hold_pin hold_early hold_late hold_mean
     lassign [output_reference $clock] off pin
     set slow_early [lindex [dict get $arrivals $clock $pin slow] 0]
-    set fast_late [lindex [dict get $arrivals $clock $pin fast] 1]
+    set fast_early [lindex [dict get $arrivals $clock $pin fast] 0]
     dict set variables $variable [list $clock $setup_late $hold_early $off]
     lappend output \
       "# At SS the register nearest that mean is $setup_pin," \
@@ -96,7 +98,7 @@ foreach line [split [string trimright [read_file $source_sdc] \n] \n] {
         $hold_early $hold_late $hold_mean] \
       "# at SS to -max and the early one at FF to -min. The outputs keep a reference pin, and OpenSTA keeps" \
       "# one a port, so they take the SS pick, and each -min budget of an output adds the gap between" \
-      [format "# its late arrival at FF (%.2f ps) and that of the FF pick, %+.2f ps." $fast_late $off] \
+      [format "# its early arrival at FF (%.2f ps) and that of the FF pick, %+.2f ps." $fast_early $off] \
       "set ${clock}_reference \[get_pins {$pin}\]"
     continue
   }
