@@ -562,10 +562,13 @@ frame4k: $(FRAME4K_FILES) tests/cases/generate.py model/dbf_model.py
 	@cat $(FRAME4K)/summary.txt
 	@grep -q '^frame4k_tb: PASS' $(FRAME4K)/sim.log
 
-# Continuous integration: model and cases, the testbench with its coverage and mutants, the flow through placement
-# with its floorplan check, equivalence of the placed netlist, the four-state power-up and the early
-# sign-off of the placed layout
-ci: model-test cases-check fourstate proofs bench check-floorplan equiv early
+# Continuous integration: the models and cases, release 1.2's patched copy with its testbench, coverage,
+# mutants, hand mutants, proofs and four-state power-up, the patched testbench failing on release
+# 1.1's RTL, then release 1.1's flow through placement with its floorplan check, equivalence of the
+# placed netlist and the early sign-off of the placed layout, which the ECO starts from. make bench
+# still runs release 1.1's testbench.
+ci: model-test cases-check eco-model-test eco-fourstate eco-proofs eco-bench eco-bench-revision1 eco-mutants \
+    check-floorplan equiv early
 
 # Sign-off of release 1.2: release 1.1's layout to GDS, the ECO on it, then the project's own checks
 # and the sign-off command with the ECO's configuration, in this order. They run with -k so that a

@@ -141,6 +141,10 @@ eco-frame4k: eco-source
 	  FRAME4K_FILES="$(ECO_RTL) $(addprefix $(ECO_SRC)/tb/,models/icg_model.sv models/fakeram_256x64.sv \
 	    models/fakeram_256x128.sv dbf_frame4k_tb.sv)" frame4k
 
+.PHONY: eco-bench
+eco-bench: eco-source
+	signoff run signoff/dbf_rev2.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
+
 eco-model-test: eco-source
 	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
 
