@@ -247,16 +247,24 @@ $(REPORTS)/worst_paths_%.txt: scripts/worst_paths.tcl flow/corners.tcl FORCE
 # of the clock report. RESULTS and REPORTS may name a copied layout.
 PORT_PATHS_RUNS := slow_func fast_func slow_shift fast_shift
 
+# Each session takes three to four minutes, most of it reading the layout. One that runs past the limit
+# is stopped and fails, since a path search that does not end would otherwise hold make for hours.
+PORT_PATHS_LIMIT := 900
+
 .PHONY: port-paths
 port-paths: $(PORT_PATHS_RUNS:%=$(REPORTS)/port_paths_%.txt)
 	cat $^ > $(REPORTS)/port_paths.txt
 	@cat $(REPORTS)/port_paths.txt
 
 $(REPORTS)/port_paths_%.txt: scripts/port_paths.tcl flow/corners.tcl flow/common.tcl FORCE
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $(REPORTS)
 	SESSION_CORNER=$(word 1,$(subst _, ,$*)) TIMING_MODE=$(word 2,$(subst _, ,$*)) \
-	  $(call openroad,scripts/port_paths.tcl,$(LOGS)/port_paths_$*.log) > $(LOGS)/port_paths_$*.out 2>&1 \
-	  || { tail -3 $(LOGS)/port_paths_$*.out; exit 1; }
+	  timeout -k 30 $(PORT_PATHS_LIMIT) env $(call openroad,scripts/port_paths.tcl,$(LOGS)/port_paths_$*.log) \
+	  > $(LOGS)/port_paths_$*.out 2>&1 \
+	  || { status=$$?; tail -3 $(LOGS)/port_paths_$*.out; rm -f $@; \
+	       if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	         echo "port paths: the $* session did not finish within $(PORT_PATHS_LIMIT) s and was stopped"; fi; \
+	       exit 1; }
 
 # Worst setup at SS and hold at FF between core_clk and axi_clk, on the extracted wires of the clock report
 .PHONY: crossings
@@ -388,6 +396,18 @@ spares: $(BUILD)/final.def $(BUILD)/placed.def scripts/spare_list.py
 	python3 scripts/spare_list.py --def $(BUILD)/final.def --placed $(BUILD)/placed.def --lef $(SPARE_LEFS) \
 	  --cells '$(SPARE_GROUP_CELLS)' --groups $(SPARE_GROUPS) --report $(REPORTS)/spares.txt \
 	  $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# Hold buffers of the final layout by the end that each serves and by the repair stage that inserted
+# them, and the scan hops by the Vt that their flops had at the clock tree's repair. It reads the final
+# netlist and DEF and the DEF of each stage, and does not rebuild them, so BUILD may name a copied layout.
+.PHONY: hold-buffers
+HOLD_BUFFER_STAGES := cts=$(BUILD)/cts.def route=$(BUILD)/routed.def eco=$(BUILD)/eco.def xtalk=$(BUILD)/xtalk.def
+
+hold-buffers: scripts/hold_buffers.py
+	@mkdir -p $(REPORTS)
+	python3 scripts/hold_buffers.py --netlist $(BUILD)/final.v --def $(BUILD)/final.def --lef $(SPARE_LEFS) \
+	  --names '$(HOLD_BUFFER_NAMES)' --stage $(HOLD_BUFFER_STAGES) --hop-vt $(BUILD)/cts_tree.def \
+	  --report $(REPORTS)/hold_buffers.txt --list $(REPORTS)/hold_buffers.tsv
 
 # Hand-off views: GDS, abstract, netlist, SDC, the clock report, the spare cells, and Liberty and SPEF at
 # each corner, one corner a session

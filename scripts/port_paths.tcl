@@ -76,24 +76,81 @@ foreach cell [get_cells *] {
 if {[llength $input_cells] != 43 || [llength $output_cells] != 44} {
   fail "[llength $input_cells] input and [llength $output_cells] output port registers found by name"
 }
-set output_data {}
-foreach pin [get_pins -of_objects $output_cells -filter "direction == input"] {
-  if {![regexp {/(CLK|SI|SE)$} [get_full_name $pin]]} {
-    lappend output_data $pin
+
+proc data_pins {cells} {
+  set pins {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    if {![regexp {/(CLK|SI|SE)$} [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set input_data [data_pins $input_cells]
+set output_data [data_pins $output_cells]
+
+# Register and macro pins that out_ready reaches through logic
+set block [ord::get_db_block]
+set nets [list [[$block findBTerm out_ready] getNet]]
+set seen {}
+set ready_ends {}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  if {[dict exists $seen $net]} continue
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+      dict set ready_ends [string map {\\ {}} [$inst getName]] [[$iterm getMTerm] getName] 1
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend nets [$other getNet]
+      }
+    }
   }
 }
+set ready_data {}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  if {![dict exists $ready_ends $name]} continue
+  foreach pin [get_pins -of_objects $cell] {
+    if {[dict exists $ready_ends $name [get_property $pin lib_pin_name]]} {
+      lappend ready_data $pin
+    }
+  }
+}
+if {![llength $ready_data]} {
+  fail "out_ready reaches no register"
+}
 
+# Every search from a port names its ends. The pixel inputs end at their registers' data pins, by
+# the cone that found the registers.
 set groups [list \
-  "in_data, in_sof, in_eol, in_valid"  [list -from [get_ports {in_data* in_sof in_eol in_valid}]] \
+  "in_data, in_sof, in_eol, in_valid"  [list -from [get_ports {in_data* in_sof in_eol in_valid}] -to $input_data] \
   "in_ready"                          [list -to [get_ports in_ready]] \
   "out_data, out_sof, out_eol, out_valid" [list -to [get_ports {out_data* out_sof out_eol out_valid}]] \
-  "out_ready"                         [list -from [get_ports out_ready]] \
+  "out_ready"                         [list -from [get_ports out_ready] -to $ready_data] \
   "input port registers into the core" [list -from $input_cells] \
   "core into the output port registers" [list -to $output_data]]
+
+# At the fast corner in shift, a first search with -from or -through did not end, even with its ends
+# named: it was stopped after four hours, and in trials after 3 to 15 minutes. Once a search without
+# either has brought the timing up to date, the same searches take seconds, so the session's worst
+# path is found first.
+set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+if {$worst eq ""} {
+  fail "no $check path in the session"
+}
 
 set report [open $::env(REPORTS)/port_paths_${session_corner}_$mode.txt w]
 puts $report [format "%s %s, %s (ps): %d input and %d output port registers, %d hold buffers between them and their pins" \
   $session_corner $mode $check [llength $input_registers] [llength $output_registers] [llength $hold_buffers]]
+set points [get_property $worst points]
+puts $report [format "  %-40s %8.1f  %s -> %s" "worst of the session" [get_property $worst slack] \
+  [get_full_name [get_property [lindex $points 0] pin]] [get_full_name [get_property [lindex $points end] pin]]]
 set details {}
 foreach {name arguments} $groups {
   # one path for each path group, the worst first
