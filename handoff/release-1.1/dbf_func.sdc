@@ -59,20 +59,20 @@ set_load 10 [all_outputs]
 # reached 168.99 to 192.29 ps after the edge (mean 180.64). The input budgets add the late arrival
 # at SS to -max and the early one at FF to -min. The outputs keep a reference pin, and OpenSTA keeps
 # one a port, so they take the SS pick, and each -min budget of an output adds the gap between
-# its late arrival at FF (195.17 ps) and that of the FF pick, +2.88 ps.
+# its early arrival at FF (171.00 ps) and that of the FF pick, +2.02 ps.
 set core_clk_reference [get_pins {u_filter.u_deblock.g_luma_pixel[1].g_row[0].u_boundary.offset_q[3]$_DFF_P_/CLK}]
 
 # Pixel input, west edge
 set_input_delay -clock core_clk -max [expr {612 + 299.521}] [get_ports {in_data* in_sof in_eol in_valid}]
 set_input_delay -clock core_clk -min [expr {0 + 168.989}] [get_ports {in_data* in_sof in_eol in_valid}]
 set_output_delay -clock core_clk -reference_pin $core_clk_reference -max 612 [get_ports in_ready]
-set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 2.880}] [get_ports in_ready]
+set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 2.016}] [get_ports in_ready]
 
 # Pixel output, east edge
 set_input_delay -clock core_clk -max [expr {425 + 299.521}] [get_ports out_ready]
 set_input_delay -clock core_clk -min [expr {0 + 168.989}] [get_ports out_ready]
 set_output_delay -clock core_clk -reference_pin $core_clk_reference -max 425 [get_ports {out_data* out_sof out_eol out_valid}]
-set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 2.880}] [get_ports {out_data* out_sof out_eol out_valid}]
+set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 2.016}] [get_ports {out_data* out_sof out_eol out_valid}]
 
 # Core reset
 set_input_delay -clock core_clk -max [expr {470 + 299.521}] [get_ports core_rst_n]
@@ -82,7 +82,7 @@ set_input_delay -clock core_clk -min [expr {0 + 168.989}] [get_ports core_rst_n]
 set_input_delay -clock core_clk -max [expr {470 + 299.521}] [get_ports {scan_in* scan_en test_mode}]
 set_input_delay -clock core_clk -min [expr {0 + 168.989}] [get_ports {scan_in* scan_en test_mode}]
 set_output_delay -clock core_clk -reference_pin $core_clk_reference -max 470 [get_ports scan_out*]
-set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 2.880}] [get_ports scan_out*]
+set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 2.016}] [get_ports scan_out*]
 
 # AXI4-Lite and interrupt, south edge, counted from the axi_clk_out pin
 set axi_inputs [get_ports {s_axi_aresetn s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid

@@ -41,7 +41,7 @@ set_load 10 [all_outputs]
 # reached 175.94 to 200.32 ps after the edge (mean 188.13). The input budgets add the late arrival
 # at SS to -max and the early one at FF to -min. The outputs keep a reference pin, and OpenSTA keeps
 # one a port, so they take the SS pick, and each -min budget of an output adds the gap between
-# its late arrival at FF (198.83 ps) and that of the FF pick, -1.49 ps.
+# its early arrival at FF (174.53 ps) and that of the FF pick, -1.41 ps.
 set core_clk_reference [get_pins {u_window.win_x[5]$_DFFE_PP_/CLK}]
 set inputs [all_inputs -no_clocks]
 set outputs [get_ports {in_ready out_data* out_sof out_eol out_valid s_axi_awready s_axi_wready s_axi_bresp*
@@ -49,4 +49,4 @@ set outputs [get_ports {in_ready out_data* out_sof out_eol out_valid s_axi_awrea
 set_input_delay -clock core_clk -max [expr {4000 + 304.580}] $inputs
 set_input_delay -clock core_clk -min [expr {0 + 175.945}] $inputs
 set_output_delay -clock core_clk -reference_pin $core_clk_reference -max 4000 $outputs
-set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 - 1.486}] $outputs
+set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 - 1.414}] $outputs
