@@ -12,7 +12,7 @@ index 25a447c..e562442 100644
    // DUT ports
    logic        core_clk;
 diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
-index 51d7c7b..f0e2148 100644
+index 51d7c7b..03ff4bd 100644
 --- a/tb/dbf_tb.sv
 +++ b/tb/dbf_tb.sv
 @@ -45,7 +45,8 @@ module dbf_tb;
@@ -61,7 +61,24 @@ index 51d7c7b..f0e2148 100644
      end
    endfunction
  
-@@ -718,8 +719,32 @@ module dbf_tb;
+@@ -458,6 +459,7 @@ module dbf_tb;
+   int exp_index;
+   int compare_mode;
+   int outputs_counted;
++  logic [41:0] counted_first [0:7];
+   int in_transfers;
+   int out_transfers;
+   int last_output_cycle;
+@@ -624,6 +626,8 @@ module dbf_tb;
+     out_transfers = out_transfers + 1;
+     last_output_cycle = cycle;
+     if (compare_mode == COMPARE_COUNT) begin
++      if (outputs_counted < 8)
++        counted_first[outputs_counted] = got;
+       outputs_counted = outputs_counted + 1;
+     end else if (exp_index > exp_count) begin
+       fail($sformatf("unexpected output pair sof=%b eol=%b data=%010h after the %0d expected",
+@@ -718,8 +722,32 @@ module dbf_tb;
    bit          bhold_pending;
    logic [1:0]  bhold_value;
  
@@ -94,7 +111,7 @@ index 51d7c7b..f0e2148 100644
      if (started && axi_checks_on) begin
        if (!axi_reset_prev && !s_axi_aresetn) begin
          if ({a_awready, a_wready, a_arready} !== 3'b000)
-@@ -968,7 +993,7 @@ module dbf_tb;
+@@ -968,7 +996,7 @@ module dbf_tb;
        @(posedge axi_clk_out);
        irq_after = a_irq;
        #(drive_ns);
@@ -103,7 +120,7 @@ index 51d7c7b..f0e2148 100644
        if (irq_at_request !== expected_irq && irq_at_data !== expected_irq && irq_after !== expected_irq)
          fail($sformatf("irq=%b with IRQ_STATUS=%h and IRQ_ENABLE=%h", irq_at_data, data, irq_enable_value));
      end
-@@ -1208,7 +1233,7 @@ module dbf_tb;
+@@ -1208,7 +1236,7 @@ module dbf_tb;
    // AXI accesses that run across a core reset and start again in its first cycle after
    task automatic core_reset_traffic();
      int step;
@@ -112,7 +129,7 @@ index 51d7c7b..f0e2148 100644
      axi_acquire();
      traffic_has_lock = 1'b1;
      step = 0;
-@@ -1217,10 +1242,10 @@ module dbf_tb;
+@@ -1217,10 +1245,10 @@ module dbf_tb;
        step = step + 1;
        if (core_in_reset && step % 11 == 5) begin
          saved_enable = irq_enable_value;
@@ -126,7 +143,7 @@ index 51d7c7b..f0e2148 100644
        end
      end
      traffic_parked = 1'b1;
-@@ -1768,7 +1793,7 @@ module dbf_tb;
+@@ -1768,7 +1796,7 @@ module dbf_tb;
      logic [31:0] data;
      logic [31:0] previous;
      logic [31:0] saved [0:15];
@@ -135,7 +152,7 @@ index 51d7c7b..f0e2148 100644
      int done_cycle;
      int frame_end;
      int sof_cycle;
-@@ -1808,7 +1833,7 @@ module dbf_tb;
+@@ -1808,7 +1836,7 @@ module dbf_tb;
        expect_read(12'(a), 32'hFFFF_FFFF, 32'hA5C3_5A3C & reg_mask(12'(a)), "pattern written");
      end
      axi_write(A_IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -144,7 +161,7 @@ index 51d7c7b..f0e2148 100644
  
      // Read-only status ignores writes
      foreach (status_regs[i]) begin
-@@ -1832,10 +1857,14 @@ module dbf_tb;
+@@ -1832,10 +1860,14 @@ module dbf_tb;
      expect_read(A_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE upper strobes only");
      axi_write_full(A_IRQ_ENABLE, 32'h0000_0015, 4'b0001, 1'b0, done_cycle);
      expect_read(A_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h15, "IRQ_ENABLE low strobe");
@@ -160,7 +177,7 @@ index 51d7c7b..f0e2148 100644
        write_read_collision(A_SEARCH_RANGE, 32'h0080_0040 + 32'(lead + 2), lead);
        write_read_collision(A_DETECT, 32'h0123_0045 + 32'(lead + 2) * 32'h0001_0001, lead);
      end
-@@ -1845,7 +1874,7 @@ module dbf_tb;
+@@ -1845,7 +1877,7 @@ module dbf_tb;
      for (int i = 1; i <= 13; i++)
        if (12'(4 * i) != A_UPDATE)
          axi_write(12'(4 * i), saved[i]);
@@ -169,7 +186,7 @@ index 51d7c7b..f0e2148 100644
      axi_release();
  
      // UPDATE rule on bypass frames of 16x8, search off
-@@ -1858,7 +1887,8 @@ module dbf_tb;
+@@ -1858,7 +1890,8 @@ module dbf_tb;
      axi_write(A_UPDATE, 32'h1);
      expect_read(A_UPDATE, 32'hFFFF_FFFF, 32'h1, "UPDATE pending");
      axi_write(A_GEOM_STATUS, 32'hF);
@@ -179,7 +196,7 @@ index 51d7c7b..f0e2148 100644
      axi_release();
      bench_frame(16, 8, -1, -1, 0);
      run_bench_frame();
-@@ -1866,16 +1896,18 @@ module dbf_tb;
+@@ -1866,16 +1899,18 @@ module dbf_tb;
      axi_acquire();
      expect_read(A_UPDATE, 32'hFFFF_FFFF, 32'h0, "UPDATE after the load");
      expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h0, "GEOM_STATUS of a clean frame");
@@ -199,7 +216,7 @@ index 51d7c7b..f0e2148 100644
  
      // A shadow write cancels a pending UPDATE
      axi_write(A_UPDATE, 32'h1);
-@@ -1887,6 +1919,7 @@ module dbf_tb;
+@@ -1887,6 +1922,7 @@ module dbf_tb;
      idle_cycles(40);
      axi_acquire();
      expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h0, "old geometry kept after a cancelled UPDATE");
@@ -207,7 +224,7 @@ index 51d7c7b..f0e2148 100644
      axi_write(A_UPDATE, 32'h1);
      axi_release();
      bench_frame(20, 10, -1, -1, 2);
-@@ -1894,6 +1927,7 @@ module dbf_tb;
+@@ -1894,6 +1930,7 @@ module dbf_tb;
      idle_cycles(40);
      axi_acquire();
      expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h0, "new geometry 20x10 after UPDATE");
@@ -215,7 +232,7 @@ index 51d7c7b..f0e2148 100644
  
      // Geometry errors and their W1C bits
      axi_write(A_IRQ_ENABLE, 32'h10);
-@@ -1919,7 +1953,7 @@ module dbf_tb;
+@@ -1919,7 +1956,7 @@ module dbf_tb;
      expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h2, "LONG_LINE");
      expect_read(A_IRQ_STATUS, 32'h0000_0011, 32'h11, "GEOM_ERROR and FRAME_DONE");
      axi_write(A_GEOM_STATUS, 32'hF);
@@ -224,7 +241,7 @@ index 51d7c7b..f0e2148 100644
      expect_read(A_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS cleared");
  
      // A short last line followed at once by the next frame, and then by an extra line first
-@@ -1993,6 +2027,7 @@ module dbf_tb;
+@@ -1993,6 +2030,7 @@ module dbf_tb;
        axi_acquire();
        axi_write(A_FRAME_SIZE, {4'd0, 12'(height), 16'd20});
        axi_write(A_GEOM_STATUS, 32'hF);
@@ -232,7 +249,7 @@ index 51d7c7b..f0e2148 100644
        axi_release();
        bench_frame(20, 10, -1, -1, 0);
        stim_mem[1][63:44] = 20'd6;
-@@ -2018,6 +2053,8 @@ module dbf_tb;
+@@ -2018,6 +2056,8 @@ module dbf_tb;
        idle_cycles(40);
        axi_acquire();
        axi_read(A_GEOM_STATUS, data);
@@ -241,7 +258,7 @@ index 51d7c7b..f0e2148 100644
        axi_release();
        if (data !== 32'h0)
          fail($sformatf("UPDATE written near an in_sof (offset %0d) was lost: GEOM_STATUS %08h on the next frame",
-@@ -2030,6 +2067,483 @@ module dbf_tb;
+@@ -2030,6 +2070,564 @@ module dbf_tb;
      latency_off = 1'b0;
    endtask
  
@@ -337,6 +354,9 @@ index 51d7c7b..f0e2148 100644
 +        axi_idle_inputs();
 +        s_axi_bready = 1'b0;
 +        s_axi_rready = 1'b0;
++
++        // An in_sof taken in the reset loads the defaults
++        shadow_axi_reset();
 +        repeat (RESET_HOLD)
 +          axi_align();
 +        s_axi_aresetn = 1'b1;
@@ -669,6 +689,76 @@ index 51d7c7b..f0e2148 100644
 +    axi_release();
 +  endtask
 +
++  // A frame whose in_sof the core takes while an AXI reset is held, or just after, with CTRL = 0 and
++  // 16x8 loaded before. The reset covers edges A + offset to A + offset + RESET_HOLD - 1. The core
++  // must load the defaults, so the frame is 3840 wide and deringed, and its acknowledge sets UPDATE_DONE
++  // only if the first edge after the reset sees it. A core reset ends the frame.
++  localparam logic [39:0] FLAT_PAIR = 40'h80_2008_0200;
++
++  task automatic axi_reset_load_trial(input int offset, input int parity, input bit seen, input bit full_row);
++    string what;
++    bit ok;
++    logic [39:0] data;
++
++    what = $sformatf("in_sof in an AXI reset from acknowledge %0d, parity %0d", offset, parity);
++    axi_acquire();
++    axi_write(A_CTRL, 32'h0);
++    axi_write(A_FRAME_SIZE, 32'h0008_0010);
++    axi_write(A_IRQ_ENABLE, UPDATE_DONE);
++    arm_load();
++    bench_frame(16, 8, -1, -1, 0);
++    ack_trial(SIDE_NONE, 0, parity);
++    expect_ack(1'b1, {what, ": load of CTRL 0 and 16x8 before it"});
++
++    // A flat picture with luma 520 at pixel 4 of the first row, which only deringing moves
++    bench_frame(16, 8, -1, -1, 0);
++    stim_count = 3;
++    exp_count = 0;
++    for (int i = 1; i <= 3; i++)
++      stim_mem[i][39:0] = FLAT_PAIR | (i == 3 ? 40'h8 : 40'h0);
++    ack_trial(SIDE_AXI_RESET, offset, parity);
++    if (trial_ack < side_edge || trial_ack > side_edge + RESET_HOLD || (trial_ack == side_edge + RESET_HOLD) != seen)
++      fail($sformatf("%0s: acknowledge at edge %0d, reset from edge %0d to %0d", what, trial_ack, side_edge,
++                     side_edge + RESET_HOLD - 1));
++    if (side_read_value[0] !== (seen ? UPDATE_DONE : 32'h0) || side_read_value[1] !== 32'h0 ||
++        side_read_value[2] !== {31'd0, !seen})
++      fail($sformatf("%0s: IRQ_STATUS %08h IRQ_ENABLE %08h UPDATE %08h after the reset, acknowledge at edge %0d %0s",
++                     what, side_read_value[0], side_read_value[1], side_read_value[2], trial_ack,
++                     seen ? "after it" : "in it"));
++    if (seen)
++      update_pending = 1'b0;
++
++    // The rest of the first row at the default width, so neither SHORT_LINE nor LONG_LINE is set
++    if (full_row) begin
++      build_pairs = 1920;
++      for (int x = 3; x < build_pairs; x++) begin
++        send_pair(1'b0, x == build_pairs - 1, FLAT_PAIR, ok);
++        if (!ok)
++          break;
++      end
++      idle_cycles(40);
++      expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": a row of 3840 pixels"});
++      expect_read(A_IRQ_STATUS, 32'hFFFF_FFFF, seen ? UPDATE_DONE : 32'h0, {what, ": IRQ_STATUS after the row"});
++
++      // A second row and the start of a third bring out the first pairs
++      compare_mode = COMPARE_COUNT;
++      outputs_counted = 0;
++      for (int x = 0; x < build_pairs + 8; x++) begin
++        send_pair(1'b0, x == build_pairs - 1, FLAT_PAIR, ok);
++        if (!ok)
++          break;
++      end
++      idle_cycles(40);
++      compare_mode = COMPARE_EXACT;
++      data = counted_first[2][39:0];
++      if (outputs_counted < 4 || data[9:0] <= 10'd512 || data[9:0] >= 10'd520)
++        fail($sformatf("%0s: %0d pairs out, pixel 4 of the first row reads %0d for 520 in, not deringed", what,
++                       outputs_counted, data[9:0]));
++    end
++    axi_release();
++    core_reset_pulse(1'b0);
++  endtask
++
 +  // An AXI reset alone whose first edge is the acknowledge edge, then one an edge later, both while
 +  // the frame streams on. Then the load of the defaults that the reset leaves pending.
 +  task automatic axi_reset_update_tests();
@@ -712,7 +802,15 @@ index 51d7c7b..f0e2148 100644
 +    axi_release();
 +    core_reset_pulse(1'b0);
 +
++    // An in_sof inside the reset, in both phases, then in each phase an in_sof in the reset's last
++    // axi_clk cycle, so that the core loads in its last core cycle or in the one before
++    axi_reset_load_trial(-3, 0, 1'b0, 1'b1);
++    axi_reset_load_trial(-3, 1, 1'b0, 1'b0);
++    axi_reset_load_trial(2 - RESET_HOLD - ack_edges[0], 0, 1'b0, 1'b0);
++    axi_reset_load_trial(2 - RESET_HOLD - ack_edges[1], 1, 1'b1, 1'b1);
++
 +    axi_acquire();
++    axi_write(A_IRQ_ENABLE, UPDATE_DONE);
 +    axi_write(A_CTRL, 32'h7);
 +    axi_write(A_FRAME_SIZE, 32'h0008_0010);
 +    arm_load();
@@ -725,7 +823,7 @@ index 51d7c7b..f0e2148 100644
    // Pictures of the lock and search tests, sent as bypass frames. A flat picture gives a weak search, a
    // checkerboard of 8-pixel blocks a strong one, and the same checkerboard moved by 4 pixels a strong one
    // elsewhere. A vertical edge at column 14 puts its bin into bucket 112 at every pitch above 112. Shapes
-@@ -2381,7 +2895,7 @@ module dbf_tb;
+@@ -2381,7 +2979,7 @@ module dbf_tb;
      if (!$value$plusargs("case=%s", case_name))
        case_name = test_name;
      if (!$value$plusargs("cases=%s", case_root))
@@ -734,7 +832,7 @@ index 51d7c7b..f0e2148 100644
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
-@@ -2466,8 +2980,14 @@ module dbf_tb;
+@@ -2466,8 +3064,14 @@ module dbf_tb;
      else
        run_case();
  
