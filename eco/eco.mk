@@ -128,6 +128,13 @@ eco-paths: scripts/eco_paths.py
 	python3 scripts/eco_paths.py --before $(ECO_BASE_TIMING) --after build/signoff/dbf_rev2/timing \
 	  --ends $(foreach end,$(ECO_ENDS),'$(end)') | tee $(ECO_LAYOUT)/reports/eco_paths.txt
 
+# The README's pictures of the ECO layout, whose placement is release 1.1's
+.PHONY: eco-pictures
+eco-pictures:
+	$(ECO_MAKE) picture
+	cp $(ECO_LAYOUT)/reports/final.png doc/layout.png
+	cp $(ECO_LAYOUT)/reports/placed.png doc/placed.png
+
 eco-coupling-estimate:
 	$(ECO_MAKE) SIGNOFF_TIMING=build/signoff/dbf_rev2/timing coupling-estimate
 
