@@ -28,6 +28,10 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 08    434eb34          record     +63.4        0.0        +13.6 slow  none      0      79,922 cells, 12,032 um2, port
                                                           +6.1 fast                    registers at their pins; SIGNOFF
                                                                                        PASS recorded
+09    91b8004          record     +63.4        0.0        +13.6 slow  none      0      revision 2 by metal-only ECO on
+                                                          +6.1 fast                    run 08's layout, 19 spares, 42
+                                                                                       nets rerouted; SIGNOFF PASS
+                                                                                       recorded (dbf_rev2)
 ====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
 
 * ``01-trial-placement.rst``: first whole-design synthesis and placement; SIGMA_COLS, the Vt choice and the
@@ -42,7 +46,10 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 * ``08-port-registers.rst``: the pixel-stream port registers fixed at their pins, with the west pins moved
   below the histogram macros, the port timing and the coupling estimate before and after, and the recorded
   sign-off run of release 1.1.
+* ``09-revision2-eco.rst``: register interface revision 2 as a metal-only ECO of release 1.1's layout, its
+  checks, the timing of the touched paths, the hold buffers of releases 1.0 and 1.1 by the end they serve,
+  the port-paths sessions, and the recorded and release sign-off runs of release 1.2.
 
-``signoff.csv`` is written by the sign-off command (``signoff run signoff/dbf.toml --record``) and holds the main
-figures of the layout of run 08, against which later runs are compared. Run 08 wrote all of them in one recorded
-run.
+``signoff.csv`` is written by the sign-off command (``signoff run signoff/NAME.toml --record``) and holds the main
+figures against which later runs are compared: release 1.1's layout of run 08 under ``dbf``, and release 1.2's ECO
+layout of run 09 under ``dbf_rev2``. Each was written in one recorded run.
