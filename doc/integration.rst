@@ -4,16 +4,20 @@ Solapur-DBF integration notes
 The block is hardened flat, with its clock tree, scan chains and power grid inside. The top sees one
 hard macro of 345.60 x 172.80 um with its pins on M4 and M5 and its supply straps on M9. This document
 gives what chip integration needs beyond the ports and registers, which are in the interface document.
-Every figure below comes from the release 1.1 layout (``runs/08-port-registers.rst``) unless it names
-another run.
+Every figure below comes from the release 1.2 layout, release 1.1's with register interface revision 2
+made in metal by an ECO (``runs/09-revision2-eco.rst``), unless it names another run. The ECO changed
+wires only, so the pins, the abstract, the power grid, the clock tree and the scan chains are release
+1.1's.
 
 Hand-off views
 --------------
 
-The views are written from the final layout (``build/dbf/final.def``) and its GDS, so every view
-describes the database that the sign-off command judges. ``make handoff`` writes them into
-``build/dbf/handoff/``. The small views are committed under ``handoff/``, and the large ones are
-represented there by their SHA-256 sums.
+The views are written from the final layout and its GDS, so every view describes the database that
+the sign-off command judges. ``make eco-handoff`` writes release 1.2's from the ECO layout
+(``build/eco/layout/final.def``) into ``build/eco/layout/handoff/``, and ``make handoff`` writes release
+1.1's from ``build/dbf/final.def`` into ``build/dbf/handoff/``. The small views are committed under
+``handoff/`` for release 1.2 and under ``handoff/release-1.1/`` for release 1.1, and the large ones are
+represented there by their SHA-256 sums. The two releases have the same LEF.
 
 ==============================  ===========  =========  ==========================================================
 file                            corner       committed  contents
@@ -24,7 +28,7 @@ file                            corner       committed  contents
 ``dbf_func.sdc``                both         yes        constraints of the functional mode, with the port budgets
 ``dbf_shift.sdc``               both         yes        constraints of scan shift
 ``clock_report.txt``            both         yes        insertion delay per SRAM group, skew and hold buffers
-``spares.txt``                  both         yes        spare cells by group, with their locations
+``spares.txt``                  both         yes        spare cells by group, with their locations and use
 ``SHA256SUMS``                  both         yes        sums of the large views and of the layout's inputs
 ``dbf.gds``                     both         sum only   merged GDS of the final layout
 ``dbf.def``                     both         sum only   the final layout
@@ -99,13 +103,13 @@ Insertion delays from the ``core_clk`` pin, with the port's driver as the SDC se
 ============================  ===================  ===================
 clock, sinks                  SS min / mean / max  FF min / mean / max
 ============================  ===================  ===================
-core_clk flops                262.8 / 280.3 /      158.0 / 180.6 /
-                              293.3 ps             198.5 ps
-pixel-stream port registers   278.1 / 283.7 /      186.9 / 190.1 /
-                              289.8 ps             193.7 ps
-core_clk SRAMs                239.0 to 253.8 ps    152.6 to 160.3 ps
-axi_clk flops                 268.6 / 278.0 /      162.3 / 170.6 /
-                              290.0 ps             182.7 ps
+core_clk flops                263.1 / 280.7 /      158.3 / 180.9 /
+                              293.7 ps             198.8 ps
+pixel-stream port registers   278.5 / 284.1 /      187.2 / 190.3 /
+                              290.1 ps             194.0 ps
+core_clk SRAMs                239.3 to 254.2 ps    152.9 to 160.5 ps
+axi_clk flops                 269.4 / 278.9 /      162.7 / 171.1 /
+                              290.8 ps             183.2 ps
 ============================  ===================  ===================
 
 The pixel-stream port registers are the 87 flops that capture ``in_data``, ``in_sof``, ``in_eol`` and
@@ -136,8 +140,8 @@ AXI outputs                                           axi_clk_out               
 
 In ``dbf_func.sdc`` each input budget has the clock arrival added as a number, the late arrival at SS
 to ``-max`` and the early one at FF to ``-min``. For example, an ``in_data`` bit must reach its pin by
-612 + 299.52 ps after the clock edge enters ``core_clk`` at SS (``-max``), and may change from
-168.99 ps after it at FF (``-min``). The arrival counts the driver that the SDC puts on ``core_clk``.
+612 + 299.80 ps after the clock edge enters ``core_clk`` at SS (``-max``), and may change from
+169.24 ps after it at FF (``-min``). The arrival counts the driver that the SDC puts on ``core_clk``.
 The outputs keep ``-reference_pin``, as explained below. The registers and their arrival (``make
 handoff``):
 
@@ -145,17 +149,16 @@ handoff``):
 mode    use      register (clock pin)                                             arrival, early to late  mean of the
                                                                                                           registers
 ======  =======  ===============================================================  ======================  ===========
-func    SS pick  ``u_filter.u_deblock.g_luma_pixel[1].g_row[0].u_boundary``       261.08 to 299.52 ps     280.30 ps
-                 ``.offset_q[3]``
-func    FF pick  ``u_window.g_line[0].u_reader.u_buffer.g_macro[0].u_sram``       168.99 to 192.29 ps     180.64 ps
-                 ``.rdata[6]``
-shift   SS pick  ``u_window.win_x[5]``                                            265.81 to 304.58 ps     285.19 ps
-shift   FF pick  ``u_grid.u_row_hist.g_port[0].u_sram.rdata[105]``                175.94 to 200.32 ps     188.13 ps
+func    SS pick  ``u_grid.u_col_hist.g_port[0].u_sram.rdata[42]``                 261.52 to 299.80 ps     280.66 ps
+func    FF pick  ``u_window.g_line[0].u_reader.u_buffer.g_macro[0].u_sram``       169.24 to 192.57 ps     180.91 ps
+                 ``.rdata[5]``
+shift   SS pick  ``u_window.win_x[6]``                                            266.17 to 304.98 ps     285.57 ps
+shift   FF pick  ``u_grid.u_row_hist.g_port[1].u_sram.rdata[3]``                  176.34 to 200.48 ps     188.41 ps
 ======  =======  ===============================================================  ======================  ===========
 
 The outputs of each mode refer to its SS pick, and their ``-min`` budgets add the gap between that
-register's late arrival at FF and the FF pick's: 195.17 - 192.29 = +2.88 ps in func and -1.49 ps in
-shift.
+register's early arrival at FF and the FF pick's: 176.56 - 169.24 = +7.32 ps in func and -1.54 ps in
+shift. The ECO moved the mean arrival by 0.36 ps, enough to choose other picks than release 1.1's.
 
 In shift, at 100 MHz, every port has 4000 ps for setup and 0 for hold against ``core_clk``, which
 ``axi_clk_out`` then carries undivided.
@@ -176,10 +179,12 @@ variables is left in the file.
 
 The two corners pick different registers, and OpenSTA keeps one reference pin for each port and clock
 edge, so ``-max`` and ``-min`` of one port cannot name different registers. Inputs therefore take the
-arrival as a number. An output's setup check reads the early arrival at its reference and its hold
-check the late one. No single register matched both picks within 1 ps on this layout (the best missed
-by 2 ps at FF), so the outputs take the SS pick, which keeps setup exact, and each ``-min`` budget
-moves by the gap between the two registers' late arrivals at FF. The reference keeps its share of
+arrival as a number. No single register matched both picks within 1 ps on release 1.1's layout (the
+best missed by 2 ps at FF), so the outputs take the SS pick, which keeps setup exact, and each ``-min``
+budget moves by the gap between the two registers' early arrivals at FF, which is what an output's
+hold check reads. Release 1.1 first took the late arrivals. That served while the two picks had the
+same spread between early and late, and left 1.209 ps at the scan outputs on the ECO layout, where
+they did not; release 1.1's SDCs are renewed with the early arrivals. The reference keeps its share of
 the clock path with each launching register, so the timer's removal of common path pessimism still
 applies. The place-and-route tool's own timer reads reference pins differently: there a reference
 other than the pick moved output slacks by up to 35 ps. Time the outputs in OpenROAD or OpenSTA.
@@ -190,19 +195,19 @@ Hand-off SDC check
 ``make handoff`` times the final layout under the project SDC and under the hand-off SDC, one session
 each, for setup at SS and hold at FF in both modes. The worst slack of every path group and of every
 input and output port must agree within 1 ps, and a port with no check in one must have none in the
-other. Results of ``make handoff``:
+other. Results of ``make eco-handoff`` on the ECO layout:
 
 ======  =====  ======  ===========  =====  ==================  =======================
 mode    check  corner  path groups  ports  largest difference  where
 ======  =====  ======  ===========  =====  ==================  =======================
-func    setup  SS      3            233    0.000 ps            ``scan_in[7]``
-func    hold   FF      3            233    0.022 ps            ``scan_out[7]``
+func    setup  SS      3            233    0.000 ps            every port
+func    hold   FF      3            233    0.000 ps            every port
 shift   setup  SS      1            233    0.001 ps            ``test_mode``
-shift   hold   FF      1            233    0.154 ps            ``scan_out[8]``
+shift   hold   FF      1            233    0.000 ps            every port
 ======  =====  ======  ===========  =====  ==================  =======================
 
-The worst slacks themselves are those of the sign-off run, for example +59.94 ps for setup of
-``core_clk`` at SS and +4.96 ps for hold at FF in func.
+The worst slacks themselves are those of the sign-off run, for example +63.39 ps for setup of
+``core_clk`` at SS and +6.13 ps for hold at FF in func.
 
 ``make handoff-broken`` shows the check failing when the ``in_data`` input budget of the func SDC is
 moved 5 ps later. Every ``in_data``, ``in_sof``, ``in_eol`` and ``in_valid`` port then differs
@@ -256,7 +261,9 @@ chains                  flops   inverted
 3, 5, 7, 9, 11, 13, 15  907     yes
 ======================  ======  ========
 
-14,521 flops are on chains (``make scan-shift``), and none of the spare flops. Shift runs with ``test_mode``
+14,521 flops are on chains (``make scan-shift``), and none of the spare flops. The two flops of
+IRQ_STATUS[5] and IRQ_ENABLE[5], spare flops that the ECO of release 1.2 took, stay off the chains with
+SE and SI tied low, so scan does not test them. Shift runs with ``test_mode``
 and ``scan_en`` at 1, at up to 100 MHz, and ``test_mode`` then also opens every clock gate and passes
 ``core_clk`` to the AXI side.
 
@@ -304,20 +311,20 @@ nets whose delay coupling moves most (``reports/coupling.txt``).
 ==================  ================  ================
 check               plain             with coupling
 ==================  ================  ================
-setup, SS, func     +57.8 ps          +11.3 ps
-setup, SS, shift    +5499.7 ps        +5280.2 ps
+setup, SS, func     +57.7 ps          +10.9 ps
+setup, SS, shift    +5379.6 ps        +5183.5 ps
 hold, FF, func      +6.1 ps           +4.4 ps
 hold, FF, shift     +6.1 ps           +4.4 ps
 ==================  ================  ================
 
 The place-and-route tool's timer reads the port budgets' reference about 24 ps apart from the sign-off
 timer, so ``make coupling-estimate`` adds the coupling change at each end to the sign-off command's
-own slack there (``runs/08``):
+own slack there (``runs/09``):
 
 ==================  ===========  ====================================================
 check               estimate     worst end
 ==================  ===========  ====================================================
-setup, SS, func     +16.9 ps     ``core_rst_n`` into ``u_input.in_ready``
+setup, SS, func     +16.5 ps     ``core_rst_n`` into ``u_input.in_ready``
 hold, FF, func      +4.4 ps      a write-data pin of a line 1 SRAM
 hold, FF, shift     +4.4 ps      the same pin
 ==================  ===========  ====================================================
@@ -352,7 +359,8 @@ TIELOx1        1      holds the flops', AO22s' and buffers' inputs low
 TIEHIx1        1      holds the inverters', NAND2s' and NOR2s' inputs high
 =============  =====  ==================================================================
 
-The 1,026 cells take 129.1 um2, 1.08% of the standard-cell area. They are placed after the scan
+The 1,026 cells take 129.1 um2, 1.08% of the standard-cell area. Release 1.2 used 19 of them, in groups
+12, 13, 22 and 31 beside the register file, and ``spares.txt`` marks each as used or free. They are placed after the scan
 chains are stitched, fixed and marked dont_touch in every later stage, so no repair moves or removes
 them and none of their flops is on a chain or on the clock tree. With these ties every output rests
 low, and the outputs are left open. They
@@ -488,5 +496,6 @@ layout scripts and the flow settings) beside the sum of each large view. ``make 
 built sums with the committed ones. It fails if a view differs while the inputs are the same, and it
 reports the committed sums as stale when the inputs have changed. After a legitimate change of the
 layout, check the new views and run ``make handoff-renew``, which copies the built views and their sums
-into ``handoff/``. The sign-off command then holds every committed view to the built one (``[[rebuilt]]``
-in ``signoff/dbf.toml``).
+into ``handoff/`` (``make eco-handoff-renew`` for release 1.2). The sign-off command then holds every
+committed view to the built one (``[[rebuilt]]`` in ``signoff/dbf_rev2.toml``, and in ``signoff/dbf.toml``
+for release 1.1's views in ``handoff/release-1.1``).

@@ -85,7 +85,9 @@ report's older count of "port registers 2091" held every register on a path from
 reset, AXI and test inputs included; it is now "on port paths" (2,087 on the new layout), and the
 pixel registers have a row of their own. The hold buffers grew by 1,923: 150 of them stand between
 the pixel pins and their registers (47 before, 197 now), and most of the rest came at the clock tree
-stage (3,122 against 1,897), where the SRAMs now lead by up to 39.4 ps.
+stage (3,122 against 1,897), where the SRAMs now lead by up to 39.4 ps. That last cause is wrong:
+``runs/09-revision2-eco.rst`` classifies the buffers by the end they serve and finds most of the
+growth on scan hops between LVT flops.
 
 Port timing
 -----------
