@@ -75,7 +75,29 @@ Every limit of the lock holds, as the sign-off command shows below.
 Results
 -------
 
-@RESULTS@
+==============================  ==============================  ============================================
+target                          specification                   release 1.2
+==============================  ==============================  ============================================
+core_clk at SS, 5% OCV          941 ps                          +63.4 ps setup, hold +6.1 ps at FF
+scan shift at 100 MHz           hold met at every corner        +6.1 ps hold at FF
+throughput                      2 pixels per cycle              2.0, also over two 4K frames
+latency beyond two lines        20 cycles or fewer              11
+grid search                     50 cycles per bin               42.86 at worst
+outline                         2:1, 52% at start               345.60 x 172.80 um, 51.70%
+cells                           about 66,000 at synthesis       66,140 at synthesis, 79,922 routed, as 1.1
+port registers                  at the west and east edges      87, within 9.8 um of their pins
+SLVT share                      32% of cells at most            17.2%
+insertion delay, SS             core_clk 350 ps, axi_clk 420    293.7 ps and 290.8 ps
+skew over core_clk flops        80 ps                           30.6 ps
+SRAM clock lead                 20 to 50 ps                     28.5 to 39.4 ps
+hold buffers                    under 10% of cell area          3.90%
+static IR drop                  3% per rail                     0.87% at 99.3 mW
+coupling estimate               not in the specification        +16.5 ps setup, +4.4 ps hold
+mutants, coverage               85%, 90% lines and branches     29 of 30, control 18 of 20; 99.2% and 98.3%
+sign-off                        SIGNOFF PASS                    SIGNOFF PASS, recorded; @RELEASE_VERDICT@
+==============================  ==============================  ============================================
+
+Paths through the SRAMs, the power and the IR drop rest on the SRAMs' typical view and are estimates.
 
 What is closed
 --------------
@@ -101,7 +123,11 @@ What is open or estimated
   observe.
 * Where the core's load falls on an axi_clk edge, the zero-delay simulation lets the register file see
   the acknowledge at that edge, while the timed layout sees it one edge later. The testbench accepts
-  either outcome at that one edge and is exact on each side of it.
+  either outcome at that one edge and is exact on each side of it. The same holds for a shadowed
+  write one axi_clk cycle before the acknowledge, which cancels the load or not depending on the phase.
+* The tests of an in_sof during the AXI reset check the defaults that show within a short frame
+  (3840 pixels a line, deringing on, bypass off), not the default height or the deblocking and search
+  enables, and in one phase of axi_clk they check the acknowledge alone.
 * The SRAM macros have a typical view only, so slack through an SRAM, the power and the IR drop are
   estimates, and so is the coupling estimate, which rests on the place-and-route tool's model.
 * The scan simulation has no cell delays, and capture cycles are not simulated.

@@ -77,7 +77,8 @@ The script destroys the wires of the 41 nets that the patch touches (its own 19 
 1.1 that gain or lose a pin, the clock leaf and the seven tie nets that the used spares leave), then
 routes them again with the global router in incremental mode and the detailed router. The detailed
 router met 7 violations in its first pass and none in the second, in 6 s, and the stage takes about
-three minutes from reading the DEF to the GDS.
+three minutes from reading the DEF to the GDS. The filler cells stay where release 1.1 placed them,
+since no cell moved, and the GDS is merged from the new DEF as release 1.1's was.
 
 The sign-off command's frozen check, with release 1.1's final DEF as its start, keeps the base layers,
 the placement, the pins, their order and the outline, and holds every routing and cut layer except on
