@@ -1,5 +1,5 @@
 Run 09: register interface revision 2 by metal-only ECO, and release 1.2
-======================================================================
+========================================================================
 
 Revision 2 of the register interface adds UPDATE_DONE (IRQ_STATUS bit 5, with its enable) and moves ID
 to 0x44424602 (``doc/interface.rst``, section Revisions). Release 1.1 is signed off and its layout is
