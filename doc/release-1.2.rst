@@ -7,8 +7,12 @@ UPDATE. Revision 2 raises an interrupt on each load, UPDATE_DONE in IRQ_STATUS b
 and reads ID 0x44424602, so that software can tell the revisions apart (``doc/interface.rst``, section
 Revisions). The change is an ECO on release 1.1's final database with 19 of its spare cells: no cell
 was added, removed, moved or resized, and only the wires of 42 nets changed. It was signed off with its
-own sign-off configuration, ``signoff/dbf_rev2.toml``, on commit @RELEASE_COMMIT@. The recorded run and
-the figures before and after the change are in ``runs/09-revision2-eco.rst``.
+own sign-off configuration, ``signoff/dbf_rev2.toml``, on commit 565ff4a: ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone, whose empty build folder was filled by ``make final
+eco-final`` at commit b3ddb04 before it took 565ff4a, which changes no input of the layout, ran the
+project's own checks and ended in SIGNOFF PASS with the release bars, 32 checks passed, among them 15
+planted faults and the record (17 of 17 figures). The recorded run and the figures before and after
+the change are in ``runs/09-revision2-eco.rst``.
 
 What changed since release 1.1
 ------------------------------
@@ -94,7 +98,7 @@ hold buffers                    under 10% of cell area          3.90%
 static IR drop                  3% per rail                     0.87% at 99.3 mW
 coupling estimate               not in the specification        +16.5 ps setup, +4.4 ps hold
 mutants, coverage               85%, 90% lines and branches     29 of 30, control 18 of 20; 99.2% and 98.3%
-sign-off                        SIGNOFF PASS                    SIGNOFF PASS, recorded; @RELEASE_VERDICT@
+sign-off                        SIGNOFF PASS                    SIGNOFF PASS, recorded; SIGNOFF PASS with the release bars, 32 checks
 ==============================  ==============================  ============================================
 
 Paths through the SRAMs, the power and the IR drop rest on the SRAMs' typical view and are estimates.
@@ -154,13 +158,14 @@ by ``make eco-handoff`` into ``build/eco/layout/handoff/``, and the sums of this
 
 The hash of the layout's committed inputs is
 ``5cfe6fdece68cd64351f946313f9f2eda44ffa7bc8c70b3b35c31353a4ab269c``, release 1.1's inputs with the
-ECO script, the check of its named nets and release 1.1's DEF sum. @CLEAN_SUMS@ The layout tools ran at
+ECO script, the check of its named nets and release 1.1's DEF sum. The clean-clone build of the release run gave the same five sums, after rebuilding release 1.1's
+final DEF and GDS to release 1.1's sums (8a24aafa..., b0043039...). The layout tools ran at
 the 6 threads that ``tools/tools.mk`` sets.
 
 How to rebuild
 --------------
 
-From a clean checkout of commit @RELEASE_COMMIT@, with the machine's ``signoff`` command and the
+From a clean checkout of commit 565ff4a, with the machine's ``signoff`` command and the
 tools that ``tools/README.rst`` lists::
 
     make signoff SIGNOFF_ARGS=--release

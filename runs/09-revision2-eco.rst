@@ -336,4 +336,24 @@ checks and ``grid_harmonic_without_margin``, which the sign-off command ran for 
 Release run
 -----------
 
-@RELEASE@
+A clean clone of commit b3ddb04, with ``../shared`` beside it and an empty build folder, ran ``make
+final eco-final`` in 25 minutes: it rebuilt release 1.1's final DEF and GDS to release 1.1's sums
+(8a24aafa..., b0043039...) and the ECO layout to the recorded build's bytes (DEF a929d0d0..., GDS
+b5352cb3...). While that ran, the record run above finished and was committed. The clone then took
+commit 565ff4a, which adds the record, the run records and documents and changes no input of the
+layout, and ran ``make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=14``. Its make found the layouts
+up to date, remade the patched copy, ran the project's own checks in 29 minutes and the sign-off
+command in 73, and exited 0 after 103 minutes. Every own check passed: the seven named nets, the
+reference's registers, check-targets 8 of 8, the port registers, scan shift through all 16 chains,
+the four-state power-up, eight proofs, 50 model tests, the patched testbench failing all 12 runs on
+release 1.1's RTL, 19 of 19 hand mutants killed, the hand-off SDCs within 0.001 ps with the five large
+views equal to the committed sums, and two 4K frames. The sign-off command ended in::
+
+    PASS  faults       15 of 15 items passed, 1268 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dbf_rev2: 32 passed; not applicable: antenna, levels
+
+The release faults ``handoff_lef_cut`` and ``frame4k_wrong_expected`` ran among the 15 faults, and the
+17 recorded figures equal those of ``runs/signoff.csv``. The release was thus built in one clean clone
+with an empty build folder, but in two steps around the record commit, rather than by one ``make
+signoff`` from the start.

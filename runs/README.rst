@@ -32,6 +32,9 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
                                                           +6.1 fast                    run 08's layout, 19 spares, 42
                                                                                        nets rerouted; SIGNOFF PASS
                                                                                        recorded (dbf_rev2)
+09    565ff4a          release    +63.4        0.0        +13.6 slow  none      0      the same layout rebuilt in a clean
+                                                          +6.1 fast                    clone; SIGNOFF PASS with the
+                                                                                       release bars
 ====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
 
 * ``01-trial-placement.rst``: first whole-design synthesis and placement; SIGMA_COLS, the Vt choice and the
