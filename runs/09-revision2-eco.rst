@@ -328,8 +328,8 @@ layout equal to the reference netlist, and the RTL check those of 14,468, the re
 20,000 cycles without a difference. The gate-level simulations ran every run of the patched testbench
 on the reference and on the final netlist from three random starts and from all ones. The survivors of
 the mutation run are 20 (a write enable of an idle SRAM), 91 and 99, none in the new logic, and two
-drawn mutants in ``dbf_regs`` were caught. The 13 planted faults include the six new ones of the ECO's
-checks and ``grid_harmonic_without_margin``, which the sign-off command ran for the first time.
+drawn mutants in ``dbf_regs`` were caught. The 13 planted faults include the five new ones (four for the ECO's
+checks, one for the output FIFO proof) and ``grid_harmonic_without_margin``, which the sign-off command ran for the first time.
 ``runs/signoff.csv`` now holds this run's figures under ``dbf_rev2``, beside release 1.1's under
 ``dbf``.
 
