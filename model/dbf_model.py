@@ -36,7 +36,7 @@ IRQ_ENABLE = 0x054
 GEOM_STATUS = 0x058
 SEARCH_CYCLES = 0x05C
 
-ID_VALUE = 0x44424601
+ID_VALUE = 0x44424602
 
 # Shadowed registers: default and readable bits
 SHADOWED_DEFAULTS = {
@@ -74,6 +74,8 @@ SEARCH_DONE = 1 << 1
 SEARCH_ABORT = 1 << 2
 LOCK_CHANGE = 1 << 3
 GEOM_ERROR = 1 << 4
+UPDATE_DONE = 1 << 5
+IRQ_BITS = 0x3F
 
 # GEOM_STATUS bits
 SHORT_LINE = 1 << 0
@@ -568,7 +570,7 @@ class DbfModel:
                 self.pending = True
                 self.dirty = False
         elif address == IRQ_ENABLE:
-            self.irq_enable = data & 0x1F
+            self.irq_enable = data & IRQ_BITS
         elif address == IRQ_STATUS:
             self.irq_status &= ~data
         elif address == GEOM_STATUS:
@@ -732,6 +734,7 @@ class DbfModel:
             self.loaded = dict(self.registers)
             self.pending = False
             self.reload_request = False
+            self._event(UPDATE_DONE)
         self.settings = Settings.from_registers(self.loaded)
 
         self.frame = FrameInput(self.settings,
