@@ -30,7 +30,7 @@ module dbf_frame4k_tb;
   localparam logic [11:0] A_ROW_GRID      = 12'h048;
   localparam logic [11:0] A_IRQ_STATUS    = 12'h050;
   localparam logic [11:0] A_SEARCH_CYCLES = 12'h05C;
-  localparam logic [31:0] ID_VALUE        = 32'h4442_4601;
+  localparam logic [31:0] ID_VALUE        = 32'h4442_4602;
 
   // DUT ports
   logic        core_clk;
