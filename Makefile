@@ -59,8 +59,6 @@ XTALK_INPUTS     := $(BUILD)/eco.def flow/xtalk.tcl $(COUPLING_TERMS) $(SDC_SHIF
 FINISH_INPUTS    := $(BUILD)/xtalk.def flow/finish.tcl $(LATER_INPUTS)
 GDS_INPUTS       := $(BUILD)/final.def flow/gds.py flow/config.mk
 
-include eco/eco.mk
-
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
@@ -419,13 +417,10 @@ HANDOFF_VIEWS  := $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast
 HANDOFF_LARGE  := $(DESIGN_NAME).gds $(DESIGN_NAME).def $(DESIGN_NAME).v $(DESIGN_NAME)_slow.spef \
                   $(DESIGN_NAME)_fast.spef
 # Committed files that the layout and its large views are built from: the inputs of every stage from
-# synthesis to the GDS, the design's file list and the views' script, and those of an ECO stage.
-# Trials, pictures and reports are not among them, so a change to those leaves the committed sums
-# standing. Release 1.1's views stay in a folder of their own, and the ECO's make puts release 1.2's
-# in handoff.
-HANDOFF_COMMITTED    := handoff/release-1.1
-HANDOFF_EXTRA_INPUTS :=
-HANDOFF_INPUTS := $(sort design.json flow/handoff.tcl $(HANDOFF_EXTRA_INPUTS) \
+# synthesis to the GDS, the design's file list and the views' script. Trials, pictures and reports are
+# not among them, so a change to those leaves the committed sums standing.
+HANDOFF_COMMITTED := handoff
+HANDOFF_INPUTS := $(sort design.json flow/handoff.tcl \
                     $(filter-out $(BUILD)/%,$(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) \
                       $(ROUTE_INPUTS) $(ECO_INPUTS) $(XTALK_INPUTS) $(FINISH_INPUTS) $(GDS_INPUTS)))
 
@@ -582,19 +577,14 @@ frame4k: $(FRAME4K_FILES) tests/cases/generate.py model/dbf_model.py
 	@cat $(FRAME4K)/summary.txt
 	@grep -q '^frame4k_tb: PASS' $(FRAME4K)/sim.log
 
-# Continuous integration: the models and cases, release 1.2's patched copy with its testbench, coverage,
-# mutants, hand mutants, proofs and four-state power-up, the patched testbench failing on release
-# 1.1's RTL, then release 1.1's flow through placement with its floorplan check, equivalence of the
-# placed netlist and the early sign-off of the placed layout, which the ECO starts from. make bench
-# still runs release 1.1's testbench.
-ci: model-test cases-check eco-model-test eco-fourstate eco-proofs eco-bench eco-bench-revision1 eco-mutants \
-    check-floorplan equiv early
+# Continuous integration: model and cases, the four-state power-up, the proofs, the testbench with its
+# coverage and mutants, the flow through placement with its floorplan check, equivalence of the placed
+# netlist and the early sign-off of the placed layout
+ci: model-test cases-check fourstate proofs bench check-floorplan equiv early
 
-# Sign-off of release 1.2: release 1.1's layout to GDS, the ECO on it, then the project's own checks
-# and the sign-off command with the ECO's configuration, in this order. They run with -k so that a
-# failing check still lets the others run and one pass lists every miss. make signoff-1.1 signs off
-# release 1.1 with the base configuration.
-.PHONY: signoff signoff-run signoff-1.1 signoff-1.1-run
+# Sign-off: the layout to GDS, then the project's own checks and the sign-off command, in this order.
+# They run with -k so that a failing check still lets the others run and one pass lists every miss.
+.PHONY: signoff signoff-run
 # The layout runs at the pinned NUM_CORES, since its results repeat exactly only at a fixed thread count,
 # and the sign-off command takes SIGNOFF_CORES. SIGNOFF_ARGS passes --release or --record.
 SIGNOFF_CORES ?= 8
@@ -602,22 +592,13 @@ SIGNOFF_ARGS  ?=
 
 signoff:
 	$(MAKE) final
-	$(MAKE) eco-final
-	$(MAKE) -k -j1 eco-nets eco-registers eco-check-targets eco-check-ports eco-scan-shift eco-fourstate \
-	  eco-proofs eco-model-test eco-bench-revision1 eco-mutants eco-handoff eco-frame4k signoff-run
+	$(MAKE) -k -j1 check-targets check-ports scan-shift fourstate proofs equiv handoff frame4k signoff-run
 
 signoff-run:
-	signoff run signoff/dbf_rev2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
-
-signoff-1.1:
-	$(MAKE) final
-	$(MAKE) -k -j1 check-targets check-ports scan-shift fourstate proofs equiv handoff frame4k signoff-1.1-run
-
-signoff-1.1-run:
 	signoff run signoff/dbf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(BUILD) $(ECO) build/signoff/dbf.early
+	rm -rf $(BUILD) build/signoff/dbf.early
 
 # The README's pictures of the routed and the placed layout, copied from the build
 doc/layout.png: $(REPORTS)/final.png

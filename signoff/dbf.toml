@@ -101,6 +101,13 @@ build = "sed -i 's/(best_margin >= {1.b0, locked_score})/(best_score >= locked_s
 command = "make proofs"
 says = "proofs: grid_harmonic did not pass"
 
+# The output FIFO's read pointer wraps one entry late, so that it reaches past the end of store
+[[fault]]
+name = "output_fifo_late_wrap"
+build = "sed -i \"s/(read_ptr == 5'(SLOTS - 1))/(read_ptr == 5'(SLOTS))/\" rtl/dbf_output.sv"
+command = "make proofs"
+says = "proofs: output_fifo did not pass"
+
 # The hand-off views are written afresh by every run, so the damage is appended to the script that
 # writes them.
 [[fault]]
@@ -120,33 +127,33 @@ release = true
 
 # Hand-off package: the committed views must equal those that make handoff writes from the final layout
 [[rebuilt]]
-committed = "handoff/release-1.1/dbf.lef"
+committed = "handoff/dbf.lef"
 built = "build/dbf/handoff/dbf.lef"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/dbf_slow.lib"
+committed = "handoff/dbf_slow.lib"
 built = "build/dbf/handoff/dbf_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/dbf_fast.lib"
+committed = "handoff/dbf_fast.lib"
 built = "build/dbf/handoff/dbf_fast.lib"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/dbf_func.sdc"
+committed = "handoff/dbf_func.sdc"
 built = "build/dbf/handoff/dbf_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/dbf_shift.sdc"
+committed = "handoff/dbf_shift.sdc"
 built = "build/dbf/handoff/dbf_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/clock_report.txt"
+committed = "handoff/clock_report.txt"
 built = "build/dbf/handoff/clock_report.txt"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/SHA256SUMS"
+committed = "handoff/SHA256SUMS"
 built = "build/dbf/handoff/SHA256SUMS"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/spares.txt"
+committed = "handoff/spares.txt"
 built = "build/dbf/handoff/spares.txt"

@@ -1,1 +1,0 @@
-8a24aafade0309d85703d65a5f40373a85aaa9f3dd4e9cb269bfdbeafed35053
