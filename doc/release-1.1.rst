@@ -123,5 +123,7 @@ that ``tools/README.rst`` lists::
     make signoff SIGNOFF_ARGS=--release
 
 builds the layout from the RTL, runs the project's own checks and writes the hand-off views, then runs
-the sign-off command with the release bars. In the clean clone of the release run on 15 cores the layout took 15 minutes, the project's own checks 27 minutes, and the sign-off command with the release bars 89 minutes at 14 threads, its planted faults included. Release 1.0 stays buildable from its own commit,
+the sign-off command with the release bars. In the clean clone of the release run on 15 cores the layout took 15 minutes, the project's own checks 27 minutes, and the sign-off command with the release bars 89 minutes at 14 threads, its planted faults included. Commit 8472cbe, the last
+with release 1.2's ECO machinery, also builds this layout to the same sums with ``make final`` and
+signs it off with ``make signoff-1.1`` (release 1.2's notes). Release 1.0 stays buildable from its own commit,
 2043b55, as ``doc/release-1.0.rst`` describes.

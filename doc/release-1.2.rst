@@ -165,13 +165,18 @@ the 6 threads that ``tools/tools.mk`` sets.
 How to rebuild
 --------------
 
-From a clean checkout of commit 565ff4a, with the machine's ``signoff`` command and the
-tools that ``tools/README.rst`` lists::
+Release 1.2 was signed off on commit 565ff4a. Its ECO machinery (``eco/``, ``signoff/dbf_rev2.toml``
+and the ``eco-*`` targets) works only on release 1.1's RTL, which no longer stands on the main line
+since release 1.3 put revision 2 into ``rtl/``, so releases 1.1 and 1.2 are built from commit 8472cbe,
+the last one that holds it. From a clean checkout of that commit, with the machine's ``signoff``
+command and the tools that ``tools/README.rst`` lists::
 
     make signoff SIGNOFF_ARGS=--release
 
 builds release 1.1's layout to its sums, the patched copy, the reference netlist and the ECO layout,
 runs the project's own checks on them and writes release 1.2's hand-off views, then runs the sign-off
-command with ``signoff/dbf_rev2.toml`` and the release bars. ``make final`` alone rebuilds release
-1.1's layout, and ``make signoff-1.1`` signs it off with the base configuration, ``signoff/dbf.toml``,
-against the views in ``handoff/release-1.1``. Release 1.0 stays buildable from its own commit, 2043b55.
+command with ``signoff/dbf_rev2.toml`` and the release bars. ``make final eco-final`` alone builds
+both layouts. In a clean clone of 8472cbe with an empty build folder it gave release 1.1's DEF and GDS
+(``8a24aafa...``, ``b0043039...``) and release 1.2's (``a929d0d0...``, ``b5352cb3...``) in 13
+minutes (run 10). ``make signoff-1.1`` there signs off release 1.1 with ``signoff/dbf.toml`` against
+the views in ``handoff/release-1.1``. Release 1.0 stays buildable from its own commit, 2043b55.
