@@ -30,6 +30,7 @@
     "rtl/dbf_row_hist.sv",
     "rtl/dbf_sram_256x128.sv",
     "rtl/dbf_sram_256x64.sv",
+    "rtl/dbf_status_hold.sv",
     "rtl/dbf_step_score.sv",
     "rtl/dbf_window.sv"
   ],

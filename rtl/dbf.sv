@@ -48,15 +48,18 @@ module dbf
 );
 
   // Clocks and settings
-  logic      axi_clk;
-  settings_t reg_settings;
-  settings_t settings;
-  logic      update_pending;
-  logic      regs_dirty;
-  logic      load_done_held;
-  status_t   status;
-  events_t   events;
-  events_t   events_held;
+  logic        axi_clk;
+  logic        axi_high;
+  settings_t   reg_settings;
+  settings_t   settings;
+  logic        update_pending;
+  logic        regs_dirty;
+  logic        load_done_held;
+  status_t     status;
+  logic [9:0]  read_word;
+  logic [31:0] status_word;
+  events_t     events;
+  events_t     events_held;
 
   // Input stage
   logic        frame_load;
@@ -129,7 +132,8 @@ module dbf
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .test_mode  (test_mode),
-    .axi_clk    (axi_clk)
+    .axi_clk    (axi_clk),
+    .axi_high   (axi_high)
   );
 
   dbf_regs u_regs (
@@ -152,7 +156,8 @@ module dbf
     .s_axi_rresp    (s_axi_rresp),
     .s_axi_rvalid   (s_axi_rvalid),
     .s_axi_rready   (s_axi_rready),
-    .status         (status),
+    .read_word      (read_word),
+    .status_word    (status_word),
     .events_held    (events_held),
     .load_done_held (load_done_held),
     .irq            (irq),
@@ -164,6 +169,7 @@ module dbf
   dbf_core_settings u_core_settings (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .axi_high       (axi_high),
     .frame_load     (frame_load),
     .reg_settings   (reg_settings),
     .update_pending (update_pending),
@@ -196,9 +202,22 @@ module dbf
   dbf_event_hold u_event_hold (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
+    .axi_high    (axi_high),
     .events      (events),
     .events_held (events_held)
   );
+
+  dbf_status_hold u_status_hold (
+    .core_clk    (core_clk),
+    .axi_high    (axi_high),
+    .read_word   (read_word),
+    .status      (status),
+    .status_word (status_word)
+  );
+
+  // The registers that axi_clk reads from the core hold at every core edge that raises axi_clk.
+  a_crossing_stable : assert property (@(posedge core_clk) disable iff (test_mode)
+    $rose(axi_high) |-> $stable({events_held, load_done_held, status_word}));
 
   // Pixel path
   dbf_input u_input (

@@ -3,7 +3,8 @@ module dbf_clock_div (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic test_mode,
-  output logic axi_clk
+  output logic axi_clk,
+  output logic axi_high
 );
 
   logic reset_sample;
@@ -24,5 +25,9 @@ module dbf_clock_div (
 
   // scan bypass
   assign axi_clk = test_mode ? core_clk : q;
+
+  // While q is high the next core edge cannot raise axi_clk, so the core writes the registers
+  // that axi_clk reads only then.
+  assign axi_high = q;
 
 endmodule

@@ -1,12 +1,14 @@
 // Core copies of the shadowed settings. At frame_load the register file's values are
 // taken, with the frame size clamped, when an update is pending or when a core reset has
 // left a reload request and software has no unfinished changes. Every load is reported
-// back to the AXI side by load_done_held, which stays high for two core cycles.
+// back to the AXI side by load_done_held, which is written only at core edges where axi_clk
+// falls, so exactly one axi_clk edge sees it.
 module dbf_core_settings
   import dbf_pkg::*;
 (
   input  logic      core_clk,
   input  logic      core_rst_n,
+  input  logic      axi_high,
   input  logic      frame_load,
   input  settings_t reg_settings,
   input  logic      update_pending,
@@ -21,7 +23,7 @@ module dbf_core_settings
   settings_t clamped;
   logic      reload;
   logic      load;
-  logic      load_done_first;
+  logic      load_owed;
 
   // frame size clamp
   always_comb begin
@@ -52,14 +54,16 @@ module dbf_core_settings
       reload   <= 1'b0;
     end
 
-  // load acknowledge, two core cycles
+  // load acknowledge, handed over at the next core edge where axi_clk falls
   always_ff @(posedge core_clk)
-    if (!core_rst_n) begin
-      load_done_first <= 1'b0;
-      load_done_held  <= 1'b0;
-    end else begin
-      load_done_first <= load;
-      load_done_held  <= load || load_done_first;
-    end
+    if (!core_rst_n || axi_high)
+      load_owed <= 1'b0;
+    else
+      load_owed <= load_owed || load;
+
+  // A core reset drops an acknowledge that no axi_clk edge has seen, as it undoes the load.
+  always_ff @(posedge core_clk)
+    if (axi_high)
+      load_done_held <= core_rst_n && (load || load_owed);
 
 endmodule

@@ -99,4 +99,28 @@ package dbf_pkg;
     logic extra_lines;
   } events_t;
 
+  // register map, word addresses
+  localparam logic [9:0] WORD_ID            = 10'h000;
+  localparam logic [9:0] WORD_CTRL          = 10'h001;
+  localparam logic [9:0] WORD_UPDATE        = 10'h002;
+  localparam logic [9:0] WORD_FRAME_SIZE    = 10'h003;
+  localparam logic [9:0] WORD_DETECT        = 10'h004;
+  localparam logic [9:0] WORD_STRENGTH_Y0   = 10'h005;
+  localparam logic [9:0] WORD_STRENGTH_Y1   = 10'h006;
+  localparam logic [9:0] WORD_STRENGTH_C0   = 10'h007;
+  localparam logic [9:0] WORD_STRENGTH_C1   = 10'h008;
+  localparam logic [9:0] WORD_DERING        = 10'h009;
+  localparam logic [9:0] WORD_SEARCH_RANGE  = 10'h00A;
+  localparam logic [9:0] WORD_SEARCH_CTRL   = 10'h00B;
+  localparam logic [9:0] WORD_MANUAL_COL    = 10'h00C;
+  localparam logic [9:0] WORD_MANUAL_ROW    = 10'h00D;
+  localparam logic [9:0] WORD_LOCK_STATUS   = 10'h010;
+  localparam logic [9:0] WORD_COL_GRID      = 10'h011;
+  localparam logic [9:0] WORD_ROW_GRID      = 10'h012;
+  localparam logic [9:0] WORD_MEASURED_SIZE = 10'h013;
+  localparam logic [9:0] WORD_IRQ_STATUS    = 10'h014;
+  localparam logic [9:0] WORD_IRQ_ENABLE    = 10'h015;
+  localparam logic [9:0] WORD_GEOM_STATUS   = 10'h016;
+  localparam logic [9:0] WORD_SEARCH_CYCLES = 10'h017;
+
 endpackage

@@ -1,7 +1,7 @@
 // Register file on axi_clk. Software writes the shadowed settings and then UPDATE, and
 // the core copies them at the next in_sof (dbf_core_settings), so a frame never sees a
-// half-written set. Status registers read the core's flops directly, because axi_clk
-// is derived from core_clk and the crossing is timed as a synchronous path.
+// half-written set. Status reads return status_word, which the core side takes for the
+// address in read_word (dbf_status_hold).
 module dbf_regs
   import dbf_pkg::*;
 (
@@ -26,7 +26,8 @@ module dbf_regs
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
 
-  input  status_t     status,
+  output logic [9:0]  read_word,
+  input  logic [31:0] status_word,
   input  events_t     events_held,
   input  logic        load_done_held,
   output logic        irq,
@@ -35,30 +36,6 @@ module dbf_regs
   output logic        regs_dirty
 );
 
-  // register map, word addresses
-  localparam logic [9:0] WORD_ID            = 10'h000;
-  localparam logic [9:0] WORD_CTRL          = 10'h001;
-  localparam logic [9:0] WORD_UPDATE        = 10'h002;
-  localparam logic [9:0] WORD_FRAME_SIZE    = 10'h003;
-  localparam logic [9:0] WORD_DETECT        = 10'h004;
-  localparam logic [9:0] WORD_STRENGTH_Y0   = 10'h005;
-  localparam logic [9:0] WORD_STRENGTH_Y1   = 10'h006;
-  localparam logic [9:0] WORD_STRENGTH_C0   = 10'h007;
-  localparam logic [9:0] WORD_STRENGTH_C1   = 10'h008;
-  localparam logic [9:0] WORD_DERING        = 10'h009;
-  localparam logic [9:0] WORD_SEARCH_RANGE  = 10'h00A;
-  localparam logic [9:0] WORD_SEARCH_CTRL   = 10'h00B;
-  localparam logic [9:0] WORD_MANUAL_COL    = 10'h00C;
-  localparam logic [9:0] WORD_MANUAL_ROW    = 10'h00D;
-  localparam logic [9:0] WORD_LOCK_STATUS   = 10'h010;
-  localparam logic [9:0] WORD_COL_GRID      = 10'h011;
-  localparam logic [9:0] WORD_ROW_GRID      = 10'h012;
-  localparam logic [9:0] WORD_MEASURED_SIZE = 10'h013;
-  localparam logic [9:0] WORD_IRQ_STATUS    = 10'h014;
-  localparam logic [9:0] WORD_IRQ_ENABLE    = 10'h015;
-  localparam logic [9:0] WORD_GEOM_STATUS   = 10'h016;
-  localparam logic [9:0] WORD_SEARCH_CYCLES = 10'h017;
-
   localparam logic [31:0] ID_VALUE = 32'h4442_4602;
 
   logic        write_valid;
@@ -66,7 +43,6 @@ module dbf_regs
   logic [31:0] write_data;
   logic [3:0]  write_strb;
   logic [31:0] write_mask;
-  logic [9:0]  read_word;
   logic [31:0] read_data;
 
   settings_t   settings;
@@ -94,10 +70,6 @@ module dbf_regs
   logic [31:0] search_ctrl_word;
   logic [31:0] manual_col_word;
   logic [31:0] manual_row_word;
-  logic [31:0] lock_status_word;
-  logic [31:0] col_grid_word;
-  logic [31:0] row_grid_word;
-  logic [31:0] measured_size_word;
 
   dbf_axi_slave u_slave (
     .clk           (axi_clk),
@@ -137,12 +109,6 @@ module dbf_regs
                               settings.hyst_margin, settings.harmonic_margin, settings.search_frames};
   assign manual_col_word   = {8'd0, settings.man_col_phase, settings.man_col_pitch, 7'd0, settings.man_col_en};
   assign manual_row_word   = {8'd0, settings.man_row_phase, settings.man_row_pitch, 7'd0, settings.man_row_en};
-
-  // status registers as words
-  assign lock_status_word   = {29'd0, status.search_busy, status.row_locked, status.col_locked};
-  assign col_grid_word      = status.col_locked ? {16'd0, status.col_phase, status.col_pitch} : '0;
-  assign row_grid_word      = status.row_locked ? {16'd0, status.row_phase, status.row_pitch} : '0;
-  assign measured_size_word = {4'd0, status.measured_lines, 4'd0, status.measured_width};
 
   // shadowed writes
   assign write_mask = {{8{write_strb[3]}}, {8{write_strb[2]}}, {8{write_strb[1]}}, {8{write_strb[0]}}};
@@ -305,14 +271,14 @@ module dbf_regs
       WORD_SEARCH_CTRL:   read_data = search_ctrl_word;
       WORD_MANUAL_COL:    read_data = manual_col_word;
       WORD_MANUAL_ROW:    read_data = manual_row_word;
-      WORD_LOCK_STATUS:   read_data = lock_status_word;
-      WORD_COL_GRID:      read_data = col_grid_word;
-      WORD_ROW_GRID:      read_data = row_grid_word;
-      WORD_MEASURED_SIZE: read_data = measured_size_word;
+      WORD_LOCK_STATUS:   read_data = status_word;
+      WORD_COL_GRID:      read_data = status_word;
+      WORD_ROW_GRID:      read_data = status_word;
+      WORD_MEASURED_SIZE: read_data = status_word;
       WORD_IRQ_STATUS:    read_data = {26'd0, irq_status};
       WORD_IRQ_ENABLE:    read_data = {26'd0, irq_enable};
       WORD_GEOM_STATUS:   read_data = {28'd0, geom_status};
-      WORD_SEARCH_CYCLES: read_data = {12'd0, status.search_cycles};
+      WORD_SEARCH_CYCLES: read_data = status_word;
       default:            read_data = '0;
     endcase
 

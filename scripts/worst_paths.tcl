@@ -51,6 +51,7 @@ set unit_classes {
   u_regs          "register file"
   u_core_settings "register file"
   u_event_hold    "register file"
+  u_status_hold   "register file"
   u_input         "pixel path"
   u_window        "pixel path"
   u_output        "pixel path"
