@@ -162,7 +162,7 @@ registers, writes UPDATE = 1, and the core loads all of them at the next in_sof.
 * Every load that the core takes sets UPDATE_DONE, the reload after a reset included. A load that a write cancelled
   is never taken, so it sets nothing.
 
-The core acknowledges a load for two core cycles, so exactly one axi_clk edge sees it. At that edge the pending
+Exactly one axi_clk edge sees each load, the edge given in section Clock crossings. At that edge the pending
 flag clears and UPDATE_DONE is set, in the same cycle, and irq rises there if IRQ_ENABLE[5] is set. An
 acknowledge seen at an edge where s_axi_aresetn is low sets nothing, since the register file is held in reset.
 
@@ -189,12 +189,44 @@ IRQ_ENABLE  [4:0]           [5:0]
 irq         bits 4:0        bits 5:0
 ==========  ==============  ==============================================================
 
+Clock crossings
+---------------
+
+axi_clk_out rises at every second core_clk edge. We call a core edge at which it rises an AXI edge, and the core
+edge between two AXI edges, at which it falls, a mid edge. Core edges are counted in core cycles, so the AXI edges
+after AXI edge T are T+2, T+4 and so on. The core hands every event, every load acknowledge and the status fields
+to the register file at mid edges only. An AXI edge T therefore takes the events and acknowledges handed over at
+the mid edge T-1 and the status fields as they stood after the AXI edge T-2, in RTL simulation, in netlist
+simulation and on silicon alike.
+
+=====================================  =======================================  ==============  ==============
+core action at core edge n             seen at the AXI edge                     n an AXI edge   n a mid edge
+=====================================  =======================================  ==============  ==============
+an event pulse starts                  its IRQ_STATUS and GEOM_STATUS bits and  n+2             n+3
+                                       irq are set
+the core loads the shadowed settings   UPDATE_DONE is set, UPDATE reads 0, irq  n+2             n+1
+                                       follows
+in_sof taken by an idle core, which     UPDATE_DONE is set, UPDATE reads 0       n+2             n+3
+loads at n+1
+a status field changes                 the first RVALID edge that returns it    n+2             n+3
+=====================================  =======================================  ==============  ==============
+
+In axi_clk cycles, n+2 is one cycle and n+1 and n+3 are a half and one and a half. An event pulse lasts one
+core cycle, and every event is taken by exactly one AXI edge. A read returns the status fields as they stood
+after the AXI edge before the one that raises RVALID, the same edge whose values it returns for the other
+registers. That is the edge that takes the address, unless a write in the same cycle holds the read back.
+For example, an in_sof that an idle core takes at a mid edge n is loaded at the AXI edge n+1, and UPDATE_DONE
+is set at n+3. Taken at an AXI edge n, it is loaded at the mid edge n+1 and UPDATE_DONE is set at n+2. A read
+of LOCK_STATUS whose address is taken at AXI edge A returns SEARCH_BUSY as it stood after A, and its RVALID
+rises at A+2.
+
 Resets and power-up
 -------------------
 
 Both resets are active low and synchronous. At power-up both are asserted, core_rst_n is released first, and
 s_axi_aresetn is held for at least four more axi_clk_out cycles. axi_clk_out runs during both resets. Its phase is
 set in the cycle where core_rst_n is first sampled high, which may stretch one low phase to two core cycles.
+The core edge p that first samples core_rst_n high is always a mid edge, and p+1 is an AXI edge.
 
 =====================================  ==========================================================================
 event                                  effect
@@ -203,10 +235,13 @@ core_rst_n low (core reset alone)      out_valid falls in the next cycle and in_
                                        pipeline, histograms, search, lock and frame state are cleared; the core's
                                        copies of the settings return to the defaults. The AXI slave keeps
                                        answering, status registers read their reset values, and IRQ_STATUS,
-                                       GEOM_STATUS and the register values are kept. A load acknowledge
-                                       still running is cut short: if no axi_clk edge has seen it yet,
-                                       UPDATE_DONE stays as it was and the load stays pending, and the reload
-                                       after the reset sets UPDATE_DONE when it is taken.
+                                       GEOM_STATUS and the register values are kept. Let r be the first
+                                       core edge that samples core_rst_n low. An event or load acknowledge
+                                       whose AXI edge (section Clock crossings) is r or earlier is taken, and
+                                       one whose AXI edge comes after r is dropped. A dropped acknowledge
+                                       leaves UPDATE_DONE as it was and the load pending, and the reload
+                                       after the reset sets UPDATE_DONE when it is taken. The status fields
+                                       read 0 from the RVALID edge r+2 or r+3 on.
 core_rst_n released                    the histograms are cleared in 256 cycles; a frame whose in_sof is taken
                                        earlier is not accumulated for the search. A reload is requested: at the
                                        next in_sof the core loads the registers if a load is pending, or if no
@@ -220,13 +255,27 @@ s_axi_aresetn low (AXI reset alone)    every AXI ready is held low and the regis
                                        UPDATE_DONE.
 s_axi_aresetn released                 a load of the defaults is pending, so the next in_sof loads them unless
                                        software writes a shadowed register first, and that load sets
-                                       UPDATE_DONE. If the core took a load in the last cycle of the reset, the
-                                       first edge after it sees the acknowledge: UPDATE_DONE is set, UPDATE
-                                       reads 0 and the defaults are already loaded.
+                                       UPDATE_DONE. If the core loaded at the last AXI edge of the reset or at
+                                       the mid edge after it, the first AXI edge after the reset sees the
+                                       acknowledge: UPDATE_DONE is set, UPDATE reads 0 and the defaults are
+                                       already loaded.
 =====================================  ==========================================================================
 
 No port takes a transfer while the logic behind it is in reset, and an access in the first cycle after a reset
-ends is taken normally.
+ends is taken normally. Let T0 be the first AXI edge after a reset ends (the first that samples s_axi_aresetn
+high, or p+1 after a core reset). A read presented in the cycle after T0 has its address taken at T0+2 and RVALID
+rising at T0+4, and it returns:
+
+==========================  =================================================  ======================
+registers                   after s_axi_aresetn, and at power-up               after core_rst_n alone
+==========================  =================================================  ======================
+ID, shadowed registers      reset values                                       as before the reset
+UPDATE                      1, or 0 if T0 or T0+2 took a load acknowledge      as before the reset
+IRQ_STATUS, GEOM_STATUS     0, with the bits that T0 and T0+2 set              as before the reset
+IRQ_ENABLE                  0                                                  as before the reset
+status fields               the core's values after T0+2, since the AXI reset  0, the reset values
+                            leaves the core alone
+==========================  =================================================  ======================
 
 Concurrent requests
 -------------------
