@@ -376,9 +376,9 @@ taken into a chain by a new ``scan_in`` hop) and its timing checked at both corn
 Synthesis warnings
 ------------------
 
-Synthesis of release 1.1 ends with warnings of four kinds that the sections above do not cover.
-None of them needs a change of the RTL or the constraints. The log lines and their codes are listed
-in Tools, section Synthesis warnings.
+Synthesis ends with warnings of four kinds that the sections above do not cover. None of them needs a
+change of the RTL or the constraints. The log lines and their codes are listed in Tools, section
+Synthesis warnings.
 
 Read past the end of the output FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -398,40 +398,73 @@ Divided clock and the registers of the same edge
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``axi_clk`` is the divider flop ``u_clock_div.q`` through the test mux, and ``core_clk`` clocks that
-flop. A simulator updates it together with every other ``core_clk`` register of the edge and only
+flop. A simulator updates ``q`` together with every other ``core_clk`` register of the edge and only
 then raises ``axi_clk``, so an ``axi_clk`` register takes the new value of a ``core_clk`` register
 written at that edge. Verilator, which runs the testbench for the sign-off command, and the
-project's own simulator both order it so (we checked each on a small test). On silicon the clock
-tree brings both clocks to their flops together (section Clock entry and port budgets), and an
-``axi_clk`` flop takes the value from before the edge, which is what timing checks. Synthesis warns
-at the divider and at 20 registers of the AXI slave and the register file. Fifteen of them take
-data only from AXI inputs and other ``axi_clk`` registers, which simulation and silicon order alike.
-The crossings are these:
+project's own simulator both order it so. On silicon the clock tree brings both clocks to their flops
+together (section Clock entry and port budgets), and an ``axi_clk`` flop takes the value from before
+the edge, which is what timing checks.
 
-===================  =============================================  =====================================
-direction            registers                                      how the data are held
-===================  =============================================  =====================================
-core_clk to axi_clk  ``u_event_hold.events_held``, read by          two core cycles, so that exactly one
-                     ``irq_status``, ``geom_status`` and ``irq``    axi_clk edge takes each event
-core_clk to axi_clk  ``u_core_settings.load_done_held``, read by    two core cycles
-                     ``update_pending``
-core_clk to axi_clk  the status fields (grid lock, pitch and        levels, read into ``s_axi_rdata``
-                     phase, measured size, search cycles and busy)
-axi_clk to core_clk  ``u_regs.settings``, ``update_pending`` and    written at axi_clk edges alone and
-                     ``regs_dirty``, read by ``u_core_settings``    read by the core before they change,
-                                                                    in simulation as on silicon
-===================  =============================================  =====================================
+We keep the two orders from ever meeting. The divider gives ``q`` to the core side as ``axi_high``,
+and every ``core_clk`` register that an ``axi_clk`` register reads is written only at edges where
+``axi_high`` is 1 before the edge. ``axi_clk`` falls there, or stays low at the edge that releases
+``core_rst_n``, so it never rises at such an edge. The value that an ``axi_clk`` edge takes has then
+been stable for a whole core cycle, and RTL simulation, netlist simulation and silicon take it at the
+same edge. The interface document gives the resulting latencies (section Clock crossings). The
+crossings are these:
 
-The core side writes its crossing registers at every edge, those where ``axi_clk`` rises among them,
-so there the RTL simulation runs one core cycle ahead of the silicon. An event pulse that starts at
-an ``axi_clk`` edge is taken at that edge in simulation and at the next one on silicon, and a status
-read that meets a change returns the new value in simulation and the old one on silicon. No event
-is lost or taken twice in either. The netlist simulations have no cell delays and derive
-``axi_clk`` from the same flop, so they order these crossings as the RTL simulation does. The
-sign-off command's gate-level simulation of the release 1.1 layout shows that they agree. It ran
-the 12 testbench runs on the synthesized and on the final netlist, each from three random starts and
-from all ones, and all 96 passed. It cannot show the silicon's order. That rests on the sign-off
-timing of the crossings, which takes setup in one core period and hold at the same edge.
+===================  ================================================  ========================================
+direction            registers                                         how the data are held
+===================  ================================================  ========================================
+core_clk to axi_clk  ``u_event_hold.events_held``, read by             written where ``axi_clk`` falls. An
+                     ``irq_status``, ``geom_status`` and ``irq``       event at a rising edge waits in
+                                                                       ``events_owed`` for the next falling
+                                                                       edge, so exactly one ``axi_clk`` edge
+                                                                       takes each event
+core_clk to axi_clk  ``u_core_settings.load_done_held``, read by       as ``events_held``, with ``load_owed``
+                     ``update_pending``, ``irq_status`` and ``irq``
+core_clk to axi_clk  ``u_status_hold.status_word``, read into          written where ``axi_clk`` falls, with
+                     ``s_axi_rdata``                                   the status word (grid lock, pitch and
+                                                                       phase, measured size, search cycles
+                                                                       or busy) that ``read_word`` selects
+axi_clk to core_clk  ``u_regs.settings``, ``update_pending`` and       written at ``axi_clk`` edges alone and
+                     ``regs_dirty``, read by ``u_core_settings``,      read by the core before they change,
+                     and ``u_regs.u_slave.read_word``, read by         in simulation as on silicon
+                     ``u_status_hold``
+===================  ================================================  ========================================
+
+No other ``core_clk`` register is read by an ``axi_clk`` register. The status sources stay as they
+were, because the core reads them too. ``status_word`` holds only the word of the read in flight,
+32 flops in place of the 79 status bits. ``read_word`` is set by the ``axi_clk`` edge that takes the
+address, and ``s_axi_rdata`` is loaded at an ``axi_clk`` edge after that, so at least one falling
+edge comes between them and the word is always the one addressed. Besides ``status_word`` the
+crossing needs one flop for each event (``events_owed``) and one for the acknowledge (``load_owed``),
+which replace the flops that used to stretch them to two core cycles.
+
+A core reset clears ``events_held`` and ``load_done_held`` at a falling edge as well, and clears the
+two owed registers at once, so an event or acknowledge that no ``axi_clk`` edge has taken is dropped
+with the reset. ``status_word`` has no reset and takes the status reset values at the next falling
+edge. At power-up ``q`` is x until ``core_rst_n`` is released, so in four-state simulation the
+crossing registers stay x until the second core edge after the release, and ``status_word`` until the
+first read sets ``read_word``. No ``axi_clk`` register takes them before then, since ``s_axi_aresetn``
+is held for at least four ``axi_clk_out`` cycles longer and a read waits for its word. In ``test_mode``
+``axi_clk`` is ``core_clk`` and the rule does not hold, but no register access runs in test mode. The new flops are ordinary flops without an asynchronous reset, and scan takes them.
+
+Synthesis still warns at the divider and at the same 20 registers of the AXI slave and the register
+file, because it judges by structure alone. ``axi_clk`` comes from a ``core_clk`` flop, and each of
+the 20 reads registers that a ``core_clk`` edge changes. Fifteen of them take data only from AXI
+inputs and other ``axi_clk`` registers, which simulation and silicon order alike. The other five
+(``s_axi_rdata``, ``irq``, ``irq_status``, ``geom_status`` and ``update_pending``) read the crossing
+registers above, which hold at every edge that raises ``axi_clk``. Synthesis cannot see that, since
+the hold comes from the enable ``axi_high`` and not from the clocks. Only an ``axi_clk`` that no flop
+drives would silence the warnings, and the clock tree and the port timing of ``axi_clk_out`` are
+built on the divider flop, so the warnings stay.
+
+The assertion ``a_crossing_stable`` in ``dbf`` checks the rule: at every core edge that raises
+``axi_clk`` the three crossing registers hold. Both simulators check it on every testbench run, and a
+failure fails the run. It fired on a copy of ``dbf_event_hold`` that wrote ``events_held`` at every
+edge. No timing exception is added. The crossing paths are timed as before, setup in one core
+period and hold at the same edge.
 
 Clock gates from the barred list
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
