@@ -217,7 +217,7 @@ module dbf
 
   // The registers that axi_clk reads from the core hold at every core edge that raises axi_clk.
   a_crossing_stable : assert property (@(posedge core_clk) disable iff (test_mode)
-    $rose(axi_high) |-> $stable({events_held, load_done_held, status_word}));
+    $rose(axi_clk) |-> $stable({events_held, load_done_held, status_word}));
 
   // Pixel path
   dbf_input u_input (

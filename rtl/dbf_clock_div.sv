@@ -27,7 +27,20 @@ module dbf_clock_div (
   assign axi_clk = test_mode ? core_clk : q;
 
   // While q is high the next core edge cannot raise axi_clk, so the core writes the registers
-  // that axi_clk reads only then.
-  assign axi_high = q;
+  // that axi_clk reads only then. The layout clocks q from the root of the tree, well ahead of
+  // the core's flops, so the core reads the phase from a twin of q on the core tree instead.
+  logic twin;
+
+  always_ff @(posedge core_clk)
+    if (core_rst_n && !reset_sample)
+      twin <= 1'b0;
+    else
+      twin <= !twin;
+
+  assign axi_high = twin;
+
+  // twin equals q from the first release of core_rst_n on
+  a_twin_set  : assert property (@(posedge core_clk) (core_rst_n && !reset_sample) |=> (twin == q));
+  a_twin_kept : assert property (@(posedge core_clk) (twin == q) |=> (twin == q));
 
 endmodule
