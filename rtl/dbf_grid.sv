@@ -1,8 +1,9 @@
 // Grid side of the filter: detector, histograms, search engine and grid-phase generators.
 // A frame is accumulated when search is enabled for it and the histograms are waiting for
 // data at its frame_load. After the set number of frames the search is started once the last
-// word is written, and after it ends (or is aborted by the next frame) both histograms are
-// cleared by a sweep. The grid of each frame is latched from the manual settings or the lock.
+// word is written, with the search settings held from the last accumulated frame. After it
+// ends (or is aborted by the next frame) both histograms are cleared by a sweep. The grid of
+// each frame is latched from the manual settings or the lock.
 module dbf_grid (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -83,8 +84,62 @@ module dbf_grid (
   logic            col_manual_ok;
   logic            row_manual_ok;
 
+  typedef struct packed {
+    logic [11:0] width;
+    logic [11:0] height;
+    logic [3:0]  search_frames;
+    logic [7:0]  search_min;
+    logic [7:0]  search_max;
+    logic [3:0]  harmonic_margin;
+    logic [3:0]  hyst_margin;
+    logic [7:0]  strength_ratio;
+    logic [3:0]  lock_count;
+    logic [3:0]  unlock_count;
+  } search_fields_t;
+
+  search_fields_t      held;
+  dbf_pkg::settings_t  search_settings;
+
+  // Search settings of the last accumulated frame. The copy follows the settings up to DECIDE,
+  // where the frame's own settings are visible, and holds through ACCUM and SEARCH, because
+  // the next frame can load its settings before this frame's last score is written.
+  always_ff @(posedge clk)
+    if (state != ACCUM && state != SEARCH)
+      held <= '{width:           settings.width,
+                height:          settings.height,
+                search_frames:   settings.search_frames,
+                search_min:      settings.search_min,
+                search_max:      settings.search_max,
+                harmonic_margin: settings.harmonic_margin,
+                hyst_margin:     settings.hyst_margin,
+                strength_ratio:  settings.strength_ratio,
+                lock_count:      settings.lock_count,
+                unlock_count:    settings.unlock_count};
+
+  always_comb begin
+    search_settings                 = settings;
+    search_settings.width           = held.width;
+    search_settings.height          = held.height;
+    search_settings.search_frames   = held.search_frames;
+    search_settings.search_min      = held.search_min;
+    search_settings.search_max      = held.search_max;
+    search_settings.harmonic_margin = held.harmonic_margin;
+    search_settings.hyst_margin     = held.hyst_margin;
+    search_settings.strength_ratio  = held.strength_ratio;
+    search_settings.lock_count      = held.lock_count;
+    search_settings.unlock_count    = held.unlock_count;
+  end
+
+  // The engine reads the same settings from the cycle before start to its end.
+  a_search_settings_held : assert property (@(posedge clk) disable iff (!rst_n)
+    (start || busy) |-> $stable({search_settings.width, search_settings.height,
+                                 search_settings.search_min, search_settings.search_max,
+                                 search_settings.harmonic_margin, search_settings.hyst_margin,
+                                 search_settings.strength_ratio, search_settings.lock_count,
+                                 search_settings.unlock_count}));
+
   // histogram control
-  assign frame_target  = (settings.search_frames == 4'd0) ? 4'd1 : settings.search_frames;
+  assign frame_target  = (held.search_frames == 4'd0) ? 4'd1 : held.search_frames;
   assign frame_written = (col_seen || col_flushed) && (row_seen || row_flushed);
   assign read_mode     = state == SEARCH;
 
@@ -168,7 +223,7 @@ module dbf_grid (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
-    .width       (settings.width),
+    .width       (held.width),
     .sweep       (state == CLEAR),
     .sweep_addr  (sweep_addr),
     .score_valid (score_valid),
@@ -186,7 +241,7 @@ module dbf_grid (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
-    .height      (settings.height),
+    .height      (held.height),
     .sweep       (state == CLEAR),
     .sweep_addr  (sweep_addr),
     .score_valid (score_valid),
@@ -208,11 +263,11 @@ module dbf_grid (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
-    .settings      (settings),
+    .settings      (search_settings),
     .start         (start),
     .abort         (abort),
-    .width         (settings.width),
-    .height        (settings.height),
+    .width         (search_settings.width),
+    .height        (search_settings.height),
     .hist_rd_en    (hist_rd_en),
     .hist_rd_axis  (hist_rd_axis),
     .hist_rd_word  (hist_rd_word),
