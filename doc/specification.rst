@@ -118,8 +118,12 @@ by one read-modify-write. A row's score is summed in a register and added at the
 A frame is accumulated when SEARCH_EN is set and the histograms are idle at its in_sof, which means that no search
 is pending, running or clearing. Frames are accumulated under BYPASS and with DEBLOCK_EN off too, and a frame with
 SEARCH_EN off leaves the count of accumulated frames as it was. After SEARCH_FRAMES accumulated frames (0 counts as
-1) the search starts as soon as the last score is written, with the settings loaded for the last of them. After
-each search, and after a core reset, a sweep clears both histograms in 256 cycles.
+1) the search starts as soon as the last score is written, with the settings loaded for the last of them. The block
+copies the frame size, SEARCH_RANGE and the SEARCH_CTRL fields when it accepts a frame for accumulation, and the
+frame count, the histogram reads, the search and the lock update use that copy until the search ends. A next frame
+whose in_sof is taken before or as the last score is written therefore changes nothing in this search, and it is not
+accumulated because the histograms are not idle at its in_sof. After each search, and after a core reset, a sweep
+clears both histograms in 256 cycles.
 
 Grid search
 -----------
