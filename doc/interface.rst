@@ -261,6 +261,19 @@ s_axi_aresetn released                 a load of the defaults is pending, so the
                                        already loaded.
 =====================================  ==========================================================================
 
+The logic behind a port is in reset from the first edge that samples its reset low, which is r for core_rst_n and R
+for s_axi_aresetn (R is an AXI edge). A transfer whose handshake completes at that edge is dropped with the rest of
+the state behind the port, so an AXI write taken at R gets no response. From that edge until the reset ends every
+ready of the port is low. The readies are registers because a ready gated by the reset input would need a path from
+s_axi_aresetn to the AXI readies inside the port budgets of section Port timing (753 ps in and 753 ps out of the
+1882 ps axi_clk cycle), and that leaves no time for it.
+
+A load that the core takes at R or earlier reads the registers as they stood before R. Its acknowledge is seen at an
+AXI edge where the register file is in reset and sets nothing, so the load of the defaults stays pending and UPDATE
+reads 1 after the reset. A load after R takes the defaults. For example, with s_axi_aresetn sampled low first at the
+AXI edge R and an in_sof taken at the mid edge R-1, the core loads the written frame size at R, and the next in_sof
+after the reset loads the defaults and sets UPDATE_DONE.
+
 No port takes a transfer while the logic behind it is in reset, and an access in the first cycle after a reset
 ends is taken normally. Let T0 be the first AXI edge after a reset ends (the first that samples s_axi_aresetn
 high, or p+1 after a core reset). A read presented in the cycle after T0 has its address taken at T0+2 and RVALID
