@@ -264,6 +264,32 @@ $(REPORTS)/port_paths_%.txt: scripts/port_paths.tcl flow/corners.tcl flow/common
 	         echo "port paths: the $* session did not finish within $(PORT_PATHS_LIMIT) s and was stopped"; fi; \
 	       exit 1; }
 
+# Hold at FF in the open timer against a sign-off run's tables, with the wires read after the SDC (as in
+# port-paths) or before it, and with the sign-off run's Liberty copies (mended). RESULTS and REPORTS may
+# name a copied layout; SIGNOFF_TIMING must be the sign-off run on that layout.
+CORRELATION_RUNS    := func_after func_before shift_after shift_before shift_before_mended
+CORRELATION_LIBERTY ?= $(dir $(SIGNOFF_TIMING))liberty$(PLATFORM_DIR)/lib/NLDM
+
+.PHONY: timer-correlation
+timer-correlation: $(CORRELATION_RUNS:%=$(REPORTS)/correlation_fast_%.txt) scripts/timer_correlation.py
+	for run in $(CORRELATION_RUNS); do \
+	  python3 scripts/timer_correlation.py compare --signoff $(SIGNOFF_TIMING)/$${run%%_*}/FF/sta.tsv \
+	    --session $(REPORTS)/correlation_fast_$$run || exit 1; \
+	done > $(REPORTS)/timer_correlation.txt
+	@cat $(REPORTS)/timer_correlation.txt
+
+$(REPORTS)/correlation_ends.txt: scripts/timer_correlation.py $(SIGNOFF_TIMING)/func/FF/sta.tsv $(SIGNOFF_TIMING)/shift/FF/sta.tsv
+	@mkdir -p $(REPORTS)
+	python3 scripts/timer_correlation.py ends --signoff $(filter %.tsv,$^) > $@
+
+$(REPORTS)/correlation_fast_%.txt: scripts/timer_correlation.tcl flow/corners.tcl $(REPORTS)/correlation_ends.txt
+	@mkdir -p $(LOGS)
+	SESSION_CORNER=fast TIMING_MODE=$(word 1,$(subst _, ,$*)) SPEF_ORDER=$(word 2,$(subst _, ,$*)) \
+	  CORRELATION_ENDS=$(REPORTS)/correlation_ends.txt CORRELATION_COUNT=300 \
+	  $(if $(findstring mended,$*),CORRELATION_LIBERTY=$(CORRELATION_LIBERTY)) \
+	  $(call openroad,scripts/timer_correlation.tcl,$(LOGS)/correlation_fast_$*.log) \
+	  > $(LOGS)/correlation_fast_$*.out 2>&1 || { tail -3 $(LOGS)/correlation_fast_$*.out; rm -f $@; exit 1; }
+
 # Worst setup at SS and hold at FF between core_clk and axi_clk, on the extracted wires of the clock report
 .PHONY: crossings
 crossings: scripts/crossings.tcl flow/corners.tcl

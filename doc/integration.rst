@@ -214,6 +214,78 @@ moved 5 ps later. Every ``in_data``, ``in_sof``, ``in_eol`` and ``in_valid`` por
 by 5 ps. The same target shows the sums check failing on a changed sum and on stale inputs, and the
 header check failing on a view that holds a path.
 
+Timer correlation
+-----------------
+
+``make port-paths`` and the sign-off command time the layout in the same OpenSTA, and on release
+1.2's layout they read the same wires: the sign-off command's own extraction at FF matches
+``final_fast.spef`` line for line, the date aside. Still the port paths put ``in_data[7]`` hold at
+FF in shift at +5.2 ps and the sign-off tables at +8.9 ps. ``make timer-correlation`` repeats the
+port-paths session at FF with one change at a time, compares the slack of every end with the
+sign-off run's tables, and writes the ``in_data[7]`` path in full.
+
+The whole gap lies in the clock arrival that the input budget counts from. Each input counts from
+the register whose clock arrival is nearest the mean when the SDC is read. The port-paths session
+reads the SDC before the wires, so the register is picked on arrivals without wire delay, and with
+the wires read its early arrival is off from the sign-off pick. From the port pin to the capture
+flop, every stage is the same in both:
+
+==========================================  =====================  ==========================
+in_data[7] hold, FF, shift (ps)             port paths             sign-off's setup
+==========================================  =====================  ==========================
+reference register                          ``spare_22_sdfhx1_1``  ``u_window.g_line[0]``
+                                                                   ``.u_reader.u_buffer``
+                                                                   ``.g_macro[0].u_sram``
+                                                                   ``.rdata[7]``
+early clock arrival at the reference        165.58                 169.26
+input delay (``-min``)                      0                      0
+port pin, BUFx4 driver (6.54 ps slew)       0.75                   0.75
+port pin to D, six cells and their wires    53.71                  53.71
+data arrival                                220.04                 223.72
+late clock arrival at the capture flop      199.89                 199.89
+uncertainty                                 8.00                   8.00
+common path pessimism removed               0                      0
+library hold time                           6.98                   6.98
+slack                                       +5.17                  +8.86
+==========================================  =====================  ==========================
+
+In shift a second difference joins the first. The kit's clock gate has a condition on its falling
+GCLK arc which, with the gate held open as in shift, makes the timer drop the gate's default arc,
+so no rising edge passes. The sign-off command reads its own copies of the SEQ Liberty files
+without that condition. With the kit's files 5,704 of the 14,523 registers drop out of the mean,
+which moves from 180.93 ps to 188.41 ps, and in shift the open timer leaves their hold unchecked
+(``u_filter.u_dering.reciprocal_q[27]`` and ``in_range_q[23]``, among sign-off's ten worst ends, have
+no check). In func the kit's files already give sign-off's figures. Each step of the sessions:
+
+==========================  ==============================  =============  ==========  ==========
+session (FF)                reference register              early arrival  in_data[7]  sign-off
+==========================  ==============================  =============  ==========  ==========
+func, SDC before wires      ``u_filter.luma_q[250]``        180.94 ps      +20.52 ps   +8.82 ps
+func, wires before SDC      ``...g_macro[0]...rdata[5]``    169.24 ps      +8.82 ps    +8.82 ps
+shift, SDC before wires     ``spare_22_sdfhx1_1``           165.58 ps      +5.17 ps    +8.86 ps
+shift, wires before SDC     ``u_grid.u_row_hist``           176.34 ps      +15.93 ps   +8.86 ps
+                            ``.g_port[1]...rdata[3]``
+shift, both changes         ``...g_macro[0]...rdata[7]``    169.26 ps      +8.86 ps    +8.86 ps
+==========================  ==============================  =============  ==========  ==========
+
+Every input shares its mode's reference, so the gap is the same at every input: the ten worst
+inputs of sign-off (``in_data[7]``, ``[9]``, ``[16]``, ``[6]`` and so on, and ``in_valid``) stand
+11.70 ps higher in the port paths than in sign-off in func and 3.68 ps lower in shift. All other
+ends agree within 0.01 ps: the 300 worst hold ends of each path group (638 ends in func, 300 in
+shift), and the ten worst of sign-off in each mode (+6.13 ps at ``u_filter.cr_q[221]``, SI), but for
+the two in shift that the kit's files leave unchecked. The func session with the wires read first
+and the shift session with both changes match sign-off at every one of these ends.
+
+For this cause, a hold repair timed as the port paths are must keep 12 ps at FF in func on the
+inputs that count from a reference register, and no more than its usual margin in shift or at
+internal ends. The figure holds for release 1.2's picks only. A layout change that moves the mean
+by a fraction of a picosecond can pick another register, whose early arrival may lie anywhere in
+the spread of insertion delays at FF (158.3 to 198.8 ps), so the next layout must be checked again
+with ``make timer-correlation``. A session that reads the wires before the SDC and takes the clock
+gates as sign-off does needs no margin for it. Reading the wires first with the kit's files alone
+would leave shift 7.08 ps optimistic. The repair stages run in the place-and-route tool, which
+reads the references in its own way (see Crosstalk), and were not timed here.
+
 The model at the top
 --------------------
 
