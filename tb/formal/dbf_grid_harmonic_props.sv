@@ -150,14 +150,11 @@ module dbf_grid_harmonic_props
     if (!started)
       assume (!rst_n);
 
-  // The engine clock runs in every cycle here. Its gate is open whenever the search is busy, the
-  // checks below keep every stage, multiply and finish step inside a busy search, and a search
-  // writes each engine register that it reads before reading it, so the shut gate of an idle
-  // engine changes nothing that the proof reads.
+  // The engine clock comes from the latch model of its gate, so engine registers hold while the
+  // engine is idle, as in silicon.
 
-  // The core loads new settings only at frame_load, and the grid side aborts a busy search in that
-  // very cycle, so the settings hold still from one busy cycle to the next. The core's copy clamps
-  // the frame size.
+  // Settings and frame size as search_settings.sby proves them at the top level: a frame_load
+  // aborts a busy search in the cycle that loads new settings, and the core's copy clamps the size.
   logic      was_busy;
   settings_t last_settings;
 
@@ -174,9 +171,9 @@ module dbf_grid_harmonic_props
       assume (settings == last_settings);
   end
 
-  // The bucket array is cut. A window of eight buckets holds each bucket column at most twice, and
+  // The bucket registers are cut. A window of eight buckets holds each bucket column at most twice, and
   // the columns are 22, 19, 20, 19, 21, 19, 20 and 19 bits wide, so every window stays below 2^24
-  // and no sum of the peak scan wraps. We state this at stage 3, where the window from a valid lane
+  // and no sum of the peak scan wraps. We assume this at stage 3, where the window from a valid lane
   // is the row base plus the lane's gain.
   logic [7:0][25:0] lane_window;
 
