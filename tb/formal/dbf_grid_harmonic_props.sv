@@ -171,19 +171,13 @@ module dbf_grid_harmonic_props
       assume (settings == last_settings);
   end
 
-  // The bucket registers are cut. A window of eight buckets holds each bucket column at most twice, and
-  // the columns are 22, 19, 20, 19, 21, 19, 20 and 19 bits wide, so every window stays below 2^24
-  // and no sum of the peak scan wraps. We assume this at stage 3, where the window from a valid lane
-  // is the row base plus the lane's gain.
+  // Window of each lane at stage 3, the row base plus the lane's gain
   logic [7:0][25:0] lane_window;
 
   always_comb
-    for (int lane = 0; lane < 8; lane++) begin
+    for (int lane = 0; lane < 8; lane++)
       lane_window[lane] = {2'b00, row_base}
                           + {lane_candidate[lane][24], lane_candidate[lane][24:0]};
-      if (row_valid_s3 && lane_candidate[lane][28])
-        assume (lane_window[lane] < 26'h1000000);
-    end
 
   // The mutant keeps harmonic_ok at its power-up value, and the design reads it only at
   // FINISH_STORE. We show that the design has loaded 1 by then in every search, so a mutant that
@@ -433,6 +427,13 @@ module dbf_grid_harmonic_props
                       && row_phase_s5[7:3] == peak_rows_row + 5'd1)
       if (peak_valid)
         `CHECK(ORDER, peak_rows_valid && peak_rows_last && peak_pitch == peak_rows_pitch)
+
+      // The bucket registers are cut. A window of eight buckets holds each bucket column at most
+      // twice, and the columns are 22, 19, 20, 19, 21, 19, 20 and 19 bits wide, so every window
+      // stays below 2^24 and no sum of the peak scan wraps.
+      for (int lane = 0; lane < 8; lane++)
+        if (row_valid_s3 && lane_candidate[lane][28])
+          `CHECK(ORDER, lane_window[lane] < 26'h1000000)
 
       // Phases stay below their pitch, up to the lock units
       if (row_valid_s5)
