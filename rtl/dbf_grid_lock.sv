@@ -1,7 +1,7 @@
 // Lock state of one grid axis
 //
 // Each completed search hands over the winning pitch and phase with its
-// strength and the two score comparisons against the locked grid. A candidate
+// strength and whether it beats the locked score by HYST_MARGIN. A candidate
 // locks after winning LOCK_COUNT searches in a row, and a locked grid is
 // dropped after UNLOCK_COUNT weak searches. The pitch and phase registers are
 // cleared on unlock, so the grid output reads zero whenever the axis is off.
@@ -15,7 +15,6 @@ module dbf_grid_lock (
   input  logic [7:0]          pitch,
   input  logic [7:0]          phase,
   input  logic                beats_locked,
-  input  logic                harmonic_ok,
   output logic                locked,
   output dbf_pkg::grid_t      grid,
   output logic                changed
@@ -35,10 +34,12 @@ module dbf_grid_lock (
 
   // Decision terms. The counts after an increment are never zero, so a
   // count setting of 0 acts as 1 without a separate clamp. A result equal
-  // to the locked grid scores exactly the locked score, fails both margins
-  // and so clears the candidate like any rejected result.
+  // to the locked grid scores exactly the locked score, fails the margin
+  // and so clears the candidate like any rejected result. A smaller pitch
+  // needs no score test, because the search only lets it win with
+  // score + (score >> HARMONIC_MARGIN) at least the locked score.
   assign same_as_cand  = (cand_count != 4'd0) && (pitch == cand_pitch) && (phase == cand_phase);
-  assign accept        = !locked || beats_locked || ((pitch < lock_pitch) && harmonic_ok);
+  assign accept        = !locked || beats_locked || (pitch < lock_pitch);
   assign cand_next     = same_as_cand ? cand_count + 4'd1 : 4'd1;
   assign weak_next     = weak_count + 4'd1;
 

@@ -528,15 +528,12 @@ module dbf_grid_search
   logic [7:0]  best_phase;
   logic [31:0] best_score;
   logic [32:0] best_margin;
-  logic [31:0] locked_score;
   logic [3:0]  margin_shift;
   logic [32:0] margin_out;
   logic        strong_grid;
-  logic        harmonic_ok;
   logic [32:0] locked_margin;
   logic [1:0]  result_strong;
   logic [1:0]  result_beats;
-  logic [1:0]  result_harmonic;
   logic [1:0][7:0] result_pitch;
   logic [1:0][7:0] result_phase;
 
@@ -574,7 +571,6 @@ module dbf_grid_search
 
   assign score_ready  = multiply_done && pitch_product;
   assign take         = score_ready && ((score_pitch == pitch_low) || ({1'b0, product} > best_margin));
-  assign locked_score = target_seen ? product : 32'd0;
   assign margin_out   = {1'b0, product} + {1'b0, product >> margin_shift};
 
   // The margin adder always works on the product, with the shift amount
@@ -591,14 +587,12 @@ module dbf_grid_search
       strong_grid <= (total != 24'd0) && (best_score >= product);
     if ((finish == FINISH_LOCKED_WAIT) && multiply_done) begin
       locked_margin <= target_seen ? margin_out : 33'd0;
-      harmonic_ok   <= (best_margin >= {1'b0, locked_score});
     end
     if (finish == FINISH_STORE) begin
       result_pitch[axis]    <= best_pitch;
       result_phase[axis]    <= best_phase;
       result_strong[axis]   <= strong_grid;
       result_beats[axis]    <= ({1'b0, best_score} > locked_margin);
-      result_harmonic[axis] <= harmonic_ok;
     end
   end
 
@@ -659,7 +653,6 @@ module dbf_grid_search
     .pitch        (result_pitch[0]),
     .phase        (result_phase[0]),
     .beats_locked (result_beats[0]),
-    .harmonic_ok  (result_harmonic[0]),
     .locked       (col_locked),
     .grid         (col_lock),
     .changed      (col_changed)
@@ -675,7 +668,6 @@ module dbf_grid_search
     .pitch        (result_pitch[1]),
     .phase        (result_phase[1]),
     .beats_locked (result_beats[1]),
-    .harmonic_ok  (result_harmonic[1]),
     .locked       (row_locked),
     .grid         (row_lock),
     .changed      (row_changed)

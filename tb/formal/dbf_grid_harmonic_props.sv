@@ -1,4 +1,4 @@
-// Settles mutant 99 (rtl/dbf_grid_search.sv:592, the load of harmonic_ok cut off)
+// A smaller pitch that wins the search always has a best margin of at least the locked score
 module dbf_grid_harmonic_props
   import dbf_pkg::*;
 (
@@ -80,7 +80,6 @@ module dbf_grid_harmonic_props
   input logic [7:0]       best_pitch,
   input logic [7:0]       best_phase,
   input logic [32:0]      best_margin,
-  input logic             harmonic_ok,
   input logic [1:0][7:0]  result_pitch,
   input logic [1:0][7:0]  result_phase,
 
@@ -178,11 +177,6 @@ module dbf_grid_harmonic_props
     for (int lane = 0; lane < 8; lane++)
       lane_window[lane] = {2'b00, row_base}
                           + {lane_candidate[lane][24], lane_candidate[lane][24:0]};
-
-  // The mutant keeps harmonic_ok at its power-up value, and the design reads it only at
-  // FINISH_STORE. We show that the design has loaded 1 by then in every search, so a mutant that
-  // powers up at 1, as in the sign-off runs, gives the same outputs. From 0 it does not.
-  logic mutant_harmonic = 1'b1;
 
   // Pitches in flight, youngest first: the sequencer, the three operation stages, the five peak
   // scan stages, the pitch result and the multiplier. Slot 10 is 19 - multiply_steps cycles past
@@ -475,7 +469,8 @@ module dbf_grid_harmonic_props
       if (finish != FINISH_IDLE && target_seen)
         `CHECK(ORDER, lock_scored)
 
-      // Harmonic load, and the read that the mutant answers with its power-up value
+      // Locked score, and the best margin against it when the result is stored. The lock unit
+      // takes a smaller pitch without a score test, which this inequality makes safe.
       if (finish == FINISH_LOCKED_WAIT) begin
         `CHECK(ORDER, multiplicand == target_window && narrow == axis_lock_pitch)
         if (target_seen)
@@ -483,8 +478,8 @@ module dbf_grid_harmonic_props
       end
       if (finish == FINISH_LOCKED_WAIT && multiply_steps == 4'd1 && target_seen)
         `CHECK(ORDER, {1'b0, product} <= best_margin)
-      if (finish == FINISH_STORE)
-        `CHECK(ORDER, harmonic_ok == mutant_harmonic)
+      if (finish == FINISH_STORE && axis_locked)
+        `CHECK(ORDER, best_margin >= {1'b0, target_seen ? product : 32'd0})
     end
   end
 
@@ -564,7 +559,6 @@ bind dbf_grid_search dbf_grid_harmonic_props u_props (
   .best_pitch      (best_pitch),
   .best_phase      (best_phase),
   .best_margin     (best_margin),
-  .harmonic_ok     (harmonic_ok),
   .result_pitch    (result_pitch),
   .result_phase    (result_phase),
   .axis_locked     (axis_locked),
