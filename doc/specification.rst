@@ -214,11 +214,11 @@ Each axis keeps its own lock with hysteresis. The state is a locked flag with it
 * A weak search clears the candidate count. On a locked axis it also counts towards UNLOCK_COUNT consecutive weak
   searches, after which the lock is dropped.
 * A strong search clears the weak count. If its winner equals the locked grid, the candidate count is cleared.
-  Otherwise the winner is a challenger when the axis is unlocked, or when its score beats the locked score by
-  HYST_MARGIN (score > locked + (locked >> HYST_MARGIN)), or when it is a smaller pitch that the harmonic rule would
-  prefer (score + (score >> HARMONIC_MARGIN) >= locked). A challenger that equals the candidate counts up, and any
-  other challenger becomes the candidate with a count of one. After LOCK_COUNT wins in a row it becomes the locked
-  grid.
+  Otherwise the winner is a challenger when the axis is unlocked, when its score beats the locked score by
+  HYST_MARGIN (score > locked + (locked >> HYST_MARGIN)), or when its pitch is smaller than the locked one. A
+  smaller pitch is always a challenger, because the harmonic rule lets it win only when score + (score >>
+  HARMONIC_MARGIN) is at least the locked score. A challenger that equals the candidate counts up, and any other
+  challenger becomes the candidate with a count of one. After LOCK_COUNT wins in a row it becomes the locked grid.
 * A winner that is no challenger clears the candidate count.
 
 LOCK_COUNT and UNLOCK_COUNT of 0 count as 1. Every change of a locked flag or grid sets LOCK_CHANGE.
