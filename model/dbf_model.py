@@ -464,8 +464,7 @@ class AxisLock:
         old_score = result.locked_score
         accept = (not self.locked
                   or new_score > old_score + (old_score >> settings.hyst_margin)
-                  or (result.pitch < self.pitch
-                      and new_score + (new_score >> settings.harmonic_margin) >= old_score))
+                  or result.pitch < self.pitch)
         if not accept:
             self.candidate_count = 0
             return False

@@ -269,9 +269,7 @@ def test_hysteresis_and_submultiple_rule():
     lock.update(result(160, 0, score=900, locked_score=1000), DEFAULTS)
     assert lock.candidate_count == 0
 
-    # A smaller pitch within the harmonic margin of the locked score wins
-    lock.update(result(64, 40, score=941, locked_score=1000), DEFAULTS)
-    assert lock.candidate_count == 0
+    # A smaller pitch is a challenger at any score
     lock.update(result(64, 40, score=942, locked_score=1000), DEFAULTS)
     assert lock.candidate_count == 1
     assert lock.update(result(64, 40, score=942, locked_score=1000), DEFAULTS)
