@@ -94,10 +94,11 @@ patch = "tests/cases/faults/scale_at_first_word.patch"
 command = "make proofs"
 says = "proofs: grid_search did not pass"
 
-# The harmonic load loses its margin, so that harmonic_ok can load 0 and the mutant 99 proof fails
+# The winner rule subtracts its margin instead of adding it, so a smaller winner can keep a best
+# margin below the locked score and the best margin proof fails
 [[fault]]
 name = "grid_harmonic_without_margin"
-build = "sed -i 's/(best_margin >= {1.b0, locked_score})/(best_score >= locked_score)/' rtl/dbf_grid_search.sv"
+build = "sed -i 's/product} + {1/product} - {1/' rtl/dbf_grid_search.sv"
 command = "make proofs"
 says = "proofs: grid_harmonic did not pass"
 
