@@ -120,9 +120,8 @@ is pending, running or clearing. Frames are accumulated under BYPASS and with DE
 SEARCH_EN off leaves the count of accumulated frames as it was. After SEARCH_FRAMES accumulated frames (0 counts as
 1) the search starts as soon as the last score is written, with the settings loaded for the last of them. The block
 copies the frame size, SEARCH_RANGE and the SEARCH_CTRL fields when it accepts a frame for accumulation, and the
-frame count, the histogram reads, the search and the lock update use that copy until the search ends. A next frame
-whose in_sof is taken before or as the last score is written therefore changes nothing in this search, and it is not
-accumulated because the histograms are not idle at its in_sof. After each search, and after a core reset, a sweep
+frame count, the histogram reads, the search and the lock update use that copy until the search ends, so the
+next frame's settings never reach this search. After each search, and after a core reset, a sweep
 clears both histograms in 256 cycles.
 
 Grid search
@@ -190,9 +189,11 @@ frame          bins (W + H)   columns     rows        cycles per bin  budget
 
 (Cycles from the formula above, pipeline start-up not included.) The 4K search fits in the 354,000 cycles of
 vertical blanking, and the budget holds down to 160 x 90, the smallest frame for which it is promised. SEARCH_CYCLES
-reports the length of the last completed search, and the testbench holds it to the budget. An in_sof accepted while
-the search runs aborts it: the lock stays as it was, SEARCH_ABORT is set, and the new frame is not accumulated
-because its time is used to clear the histograms.
+reports the length of the last completed search, and the testbench holds it to the budget. An in_sof accepted
+after the last pair of the frame that starts a search, and before that search ends, aborts it: the lock stays as it
+was, SEARCH_ABORT is set, and the new frame is not accumulated because its time is used to clear the histograms.
+This holds in every cycle of that interval, also while the frame's last scores are still being written and in the
+cycle in which the search starts, so a frame that follows without blanking always aborts the search.
 
 Small frames
 ~~~~~~~~~~~~

@@ -56,6 +56,8 @@ module dbf_grid (
   logic            busy;
   logic            done;
   logic            aborted;
+  logic            next_loaded;
+  logic            early_abort;
   logic            read_mode;
 
   logic            score_valid;
@@ -151,8 +153,11 @@ module dbf_grid (
       col_seen    <= 1'b0;
       row_seen    <= 1'b0;
       start       <= 1'b0;
+      next_loaded <= 1'b0;
+      early_abort <= 1'b0;
     end else begin
-      start <= 1'b0;
+      start       <= 1'b0;
+      early_abort <= 1'b0;
       case (state)
         CLEAR: begin
           sweep_addr <= sweep_addr + 8'd1;
@@ -167,15 +172,24 @@ module dbf_grid (
           state <= settings.search_en ? ACCUM : WAIT;
         end
         ACCUM: begin
-          col_seen <= col_seen || col_flushed;
-          row_seen <= row_seen || row_flushed;
+          col_seen    <= col_seen || col_flushed;
+          row_seen    <= row_seen || row_flushed;
+          next_loaded <= next_loaded || frame_load;
           if (frame_written) begin
-            col_seen <= 1'b0;
-            row_seen <= 1'b0;
+            col_seen    <= 1'b0;
+            row_seen    <= 1'b0;
+            next_loaded <= 1'b0;
             if (frame_count + 4'd1 >= frame_target) begin
               frame_count <= 4'd0;
-              start       <= 1'b1;
-              state       <= SEARCH;
+              // A next frame that came before the search could start aborts it at once
+              if (next_loaded || frame_load) begin
+                early_abort <= 1'b1;
+                sweep_addr  <= 8'd0;
+                state       <= CLEAR;
+              end else begin
+                start <= 1'b1;
+                state <= SEARCH;
+              end
             end else begin
               frame_count <= frame_count + 4'd1;
               state       <= WAIT;
@@ -195,6 +209,12 @@ module dbf_grid (
   // The abort goes out in the frame_load cycle itself, so a search never sees the next
   // frame's settings. A search that ends in that cycle is left to finish.
   assign abort = frame_load && state == SEARCH && !done;
+
+  // Every in_sof that meets a running search aborts it, in its start cycle too, and none
+  // taken after a searched frame's last pair lets its search start
+  a_abort_taken : assert property (@(posedge clk) disable iff (!rst_n) abort |=> aborted);
+  a_no_late_start : assert property (@(posedge clk) disable iff (!rst_n)
+    (state == ACCUM && (next_loaded || frame_load)) |=> !start);
 
   // detector and histograms
   dbf_detector u_detector (
@@ -285,7 +305,7 @@ module dbf_grid (
 
   assign search_busy  = busy;
   assign search_done  = done;
-  assign search_abort = aborted;
+  assign search_abort = aborted || early_abort;
 
   assign col_grid = col_locked ? '{enable: 1'b1, pitch: col_lock.pitch, phase: col_lock.phase} : '0;
   assign row_grid = row_locked ? '{enable: 1'b1, pitch: row_lock.pitch, phase: row_lock.phase} : '0;

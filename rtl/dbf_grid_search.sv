@@ -128,7 +128,7 @@ module dbf_grid_search
   logic        engine_clk;
 
   assign busy   = (state != IDLE);
-  assign flush  = busy && abort;
+  assign flush  = (busy || start) && abort;
   assign commit = (state == COMMIT) && !abort;
 
   dbf_clock_gate u_engine_gate (
