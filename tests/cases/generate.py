@@ -854,6 +854,32 @@ def case_hysteresis():
 FRAME4K_GRIDS = ((77, 45), (75, 30))
 
 
+def case_back_to_back():
+    first, second = (64, 32), (16, 8)
+    grid_col, grid_row = (64, 24), (64, 8)
+    case = Case("back_to_back")
+
+    # The first frame alone, searched with its own settings and locked at once
+    stimulus = Stimulus()
+    stimulus.frame(picture(*first, 7300, grid_col, grid_row))
+    stimulus.wait(blanking(*first))
+    regs = [(dbf.FRAME_SIZE, frame_size(*first)), (dbf.SEARCH_RANGE, 48 | 80 << 16),
+            (dbf.SEARCH_CTRL, search_ctrl(lock=1)), (dbf.IRQ_STATUS, 0x3F), (dbf.UPDATE, 1)]
+    model = case.run(Phase(stimulus, regs, STATUS_CHECKS + IRQ_CHECK, note="first frame"))
+    if len(model.search_log) != 1:
+        raise AssertionError("back_to_back: expected one search of the first frame")
+    expect_lock(model, grid_col, grid_row, model.settings, "back_to_back")
+
+    # The second frame after a core reset, so with no grid, as it is when it starts ahead of that search.
+    # Its writes are the ones that the testbench makes during the first frame.
+    stimulus = Stimulus()
+    stimulus.frame(picture(*second, 7301))
+    stimulus.wait(blanking(*second))
+    regs = [(dbf.FRAME_SIZE, frame_size(*second)), (dbf.SEARCH_RANGE, 120 | 121 << 16), (dbf.UPDATE, 1)]
+    case.run(Phase(stimulus, regs, core_reset=True, note="second frame"))
+    return case
+
+
 def planned_search_wait(settings):
     return dbf.search_cycles_bound(settings.width, settings.height) + 2 * settings.pairs + 400
 
@@ -972,6 +998,7 @@ CASES = {
     "manual": case_manual,
     "bypass": case_bypass,
     "hysteresis": case_hysteresis,
+    "back_to_back": case_back_to_back,
 }
 
 
