@@ -3002,6 +3002,281 @@ module dbf_tb;
     second_regs.delete();
   endtask
 
+  // First edge of a reset. The core reset lands on an input transfer, and the AXI reset on a write or
+  // a read whose handshake completes there. Neither transfer may leave a trace.
+  localparam logic [39:0] MARK_PAIR = 40'hA5_5A3C_C3E1;
+  localparam int FIRST_EDGE_HOLD = 8;
+  localparam logic [39:0] GREY_PAIR = 40'h80_2008_0200;
+
+  bit mark_watch = 1'b0;
+  int mark_seen;
+
+  always @(posedge core_clk)
+    if (mark_watch && c_out_valid === 1'b1 && c_out_data === MARK_PAIR)
+      mark_seen = mark_seen + 1;
+
+  task automatic core_first_edge_test();
+    bit cut;
+    int sofs;
+    int release_cycle;
+    int taken_cycle;
+
+    $display("dbf_tb: core reset at the edge of an input transfer");
+    axi_acquire();
+    wait_quiet();
+    axi_write(A_CTRL, 32'h4);
+    axi_write(A_FRAME_SIZE, 32'h0008_0010);
+    axi_write(A_UPDATE, 32'h1);
+    axi_release();
+    bench_frame(16, 8, -1, -1, 0);
+    run_bench_frame();
+    idle_cycles(100);
+
+    // Three rows and a half at full rate, then the marked pair with the reset
+    bench_frame(16, 8, -1, -1, 0);
+    stim_count = 28;
+    exp_count = 0;
+    compare_mode = COMPARE_COUNT;
+    exp_index = 1;
+    send_stimulus(0, 1'b0, 1'b0, cut);
+    mark_seen = 0;
+    mark_watch = 1'b1;
+    in_valid = 1'b1;
+    in_sof = 1'b0;
+    in_eol = 1'b0;
+    in_data = MARK_PAIR;
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_resets = core_resets + 1;
+    core_reset_bookkeeping();
+    @(posedge core_clk);
+    if (c_in_ready !== 1'b1)
+      fail("core reset test: in_ready low at the first reset edge, so no transfer was placed there");
+    for (int k = 1; k <= FIRST_EDGE_HOLD; k++) begin
+      @(posedge core_clk);
+      if (c_in_ready !== 1'b0 || c_out_valid !== 1'b0)
+        fail($sformatf("core reset test: in_ready %b out_valid %b at edge r+%0d", c_in_ready, c_out_valid, k));
+    end
+    #(drive_ns);
+
+    // The next frame's first pair in the first cycle after the reset
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_cycle = cycle;
+    release_cycle = cycle;
+    sofs = sof_count;
+    bench_frame(16, 8, -1, -1, 0);
+    compare_mode = COMPARE_EXACT;
+    exp_index = 1;
+    taken_cycle = -1;
+    fork
+      begin
+        wait (sof_count != sofs);
+        taken_cycle = cycle;
+      end
+      run_bench_frame();
+    join
+    if (taken_cycle < 0 || taken_cycle - release_cycle > 8)
+      fail($sformatf("core reset test: first pair after the reset taken %0d cycles after the release",
+                     taken_cycle - release_cycle));
+    idle_cycles(100);
+    mark_watch = 1'b0;
+    if (mark_seen != 0)
+      fail($sformatf("core reset test: the pair presented at the first reset edge left the block %0d times",
+                     mark_seen));
+  endtask
+
+  // A write (AW and W) or a read presented with its readies high at the first edge of an AXI reset
+  task automatic axi_first_edge_test(input bit write);
+    string what;
+    logic [31:0] data;
+    int done_cycle;
+    int ar_cycle;
+    int strays;
+
+    what = write ? "AXI reset at a write" : "AXI reset at a read";
+    $display("dbf_tb: %0s", what);
+    axi_acquire();
+    axi_align();
+    if (write) begin
+      s_axi_awaddr = A_IRQ_ENABLE;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = 32'h3F;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = A_ID;
+      s_axi_arvalid = 1'b1;
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    s_axi_aresetn = 1'b0;
+    shadow_axi_reset();
+    @(posedge axi_clk_out);
+    if (write ? {a_awready, a_wready} !== 2'b11 : a_arready !== 1'b1)
+      fail($sformatf("%0s: readies aw=%b w=%b ar=%b at the first reset edge, so no handshake was placed there",
+                     what, a_awready, a_wready, a_arready));
+    #(drive_ns);
+    axi_idle_inputs();
+    strays = 0;
+    for (int k = 1; k <= FIRST_EDGE_HOLD / 2; k++) begin
+      @(posedge axi_clk_out);
+      if ({a_awready, a_wready, a_arready} !== 3'b000)
+        fail($sformatf("%0s: readies aw=%b w=%b ar=%b at edge R+%0d", what, a_awready, a_wready, a_arready, 2 * k));
+      if (a_bvalid !== 1'b0 || a_rvalid !== 1'b0)
+        strays = strays + 1;
+      #(drive_ns);
+    end
+
+    // The next access in the first cycle after the reset, while responses stay watched
+    s_axi_aresetn = 1'b1;
+    axi_release_cycle = cycle;
+    axi_reset_sof = sof_count;
+    fork
+      for (int k = 0; k < 12; k++) begin
+        @(posedge axi_clk_out);
+        if (write ? a_bvalid === 1'b1 : a_rvalid === 1'b1)
+          strays = strays + 1;
+      end
+      if (write)
+        axi_read_full(A_IRQ_ENABLE, 1'b1, data, ar_cycle);
+      else
+        axi_write_full(A_IRQ_ENABLE, 32'h0, 4'hF, 1'b1, done_cycle);
+    join
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (strays != 0)
+      fail($sformatf("%0s: %0d edges with a response for the request taken at the first reset edge", what, strays));
+    if (write && data !== 32'h0)
+      fail($sformatf("%0s: IRQ_ENABLE reads %08h after it, the write should be dropped", what, data));
+    if (!write)
+      expect_read(A_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ": ID after it"});
+    axi_release();
+  endtask
+
+  // A pending load of 16x8 and an in_sof taken by an idle core so that it loads at R + offset, R being
+  // the first edge of an AXI reset. A load at R or before takes 16x8 and a later one the defaults.
+  // Every acknowledge falls inside the reset, so UPDATE reads 1 and UPDATE_DONE 0 after it.
+  task automatic axi_reset_load_edge(input int offset);
+    string what;
+    bit ok;
+    bit narrow;
+    int edges;
+    int taken;
+    int waited;
+
+    what = $sformatf("load at R%0s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    axi_acquire();
+    axi_write(A_CTRL, 32'h4);
+    axi_write(A_FRAME_SIZE, 32'h0008_0010);
+    axi_write(A_IRQ_STATUS, 32'h3F);
+    axi_write(A_GEOM_STATUS, 32'hF);
+    axi_write(A_UPDATE, 32'h1);
+    compare_mode = COMPARE_COUNT;
+    outputs_counted = 0;
+
+    // Core edges from an AXI edge E: R is E+4 and the in_sof one edge ahead of the load
+    axi_align();
+    edges = axi_cycle;
+    for (int k = 1; k <= 5; k++) begin
+      if (k == 3 + offset) begin
+        in_valid = 1'b1;
+        in_sof = 1'b1;
+        in_eol = 1'b0;
+        in_data = GREY_PAIR;
+      end
+      if (k == 4) begin
+        s_axi_aresetn = 1'b0;
+        axi_idle_inputs();
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        shadow_axi_reset();
+      end
+      @(posedge core_clk);
+      if (k == 3 + offset && c_in_ready !== 1'b1)
+        fail($sformatf("%0s: in_sof not taken, in_ready low", what));
+      #(drive_ns);
+      if (k == 3 + offset)
+        input_idle();
+      if (k == 4 && axi_cycle != edges + 2)
+        fail($sformatf("%0s: R is not an AXI edge", what));
+    end
+    repeat (3)
+      axi_align();
+    s_axi_aresetn = 1'b1;
+    axi_release_cycle = cycle;
+    axi_reset_sof = sof_count;
+    shadow_axi_reset();
+    expect_read(A_UPDATE, 32'hFFFF_FFFF, 32'h1, {what, ": UPDATE after the reset"});
+    expect_read(A_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": IRQ_STATUS after the reset"});
+
+    // The rest of a 16-pixel row, then a second row. A core that loaded 16x8 takes the second row at
+    // full rate. One that loaded the defaults pads the first row to 3840 pixels before it, and since
+    // the input stage can hold a pair as in_ready falls, the whole row is timed.
+    for (int x = 1; x < 8; x++) begin
+      send_pair(1'b0, x == 7, GREY_PAIR, ok);
+      if (!ok)
+        break;
+    end
+    in_valid = 1'b1;
+    in_sof = 1'b0;
+    in_data = GREY_PAIR;
+    taken = 0;
+    waited = 0;
+    while (taken < 8 && waited < 40) begin
+      in_eol = taken == 7;
+      @(posedge core_clk);
+      waited = waited + 1;
+      if (c_in_ready === 1'b1)
+        taken = taken + 1;
+      #(drive_ns);
+    end
+    input_idle();
+    narrow = taken == 8;
+    $display("dbf_tb: %0s: the second row %0s", what, narrow ? "taken at full rate, so 16x8 was loaded" :
+             "held back, so a wider frame was loaded");
+    if (narrow != (offset <= 0))
+      fail($sformatf("%0s: the core loaded %0s, expected %0s", what, narrow ? "16x8" : "another size",
+                     offset <= 0 ? "16x8" : "the defaults"));
+
+    // A 16x8 frame is sent to its end, a wider one ended by a core reset
+    if (narrow) begin
+      for (int i = 0; i < 6 * 8; i++) begin
+        send_pair(1'b0, i % 8 == 7, GREY_PAIR, ok);
+        if (!ok)
+          break;
+      end
+      idle_cycles(200);
+      if (outputs_counted != 64)
+        fail($sformatf("%0s: %0d pairs out for a 16x8 frame", what, outputs_counted));
+    end else begin
+      core_rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      core_resets = core_resets + 1;
+      core_reset_bookkeeping();
+      repeat (FIRST_EDGE_HOLD)
+        @(posedge core_clk);
+      #(drive_ns);
+      core_rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      core_release_cycle = cycle;
+      idle_cycles(20);
+    end
+    compare_mode = COMPARE_EXACT;
+    axi_release();
+  endtask
+
+  task automatic first_edge_axi_tests();
+    axi_acquire();
+    wait_quiet();
+    axi_release();
+    axi_first_edge_test(1'b1);
+    axi_first_edge_test(1'b0);
+    $display("dbf_tb: loads around the first edge of an AXI reset");
+    for (int offset = -2; offset <= 2; offset++)
+      axi_reset_load_edge(offset);
+  endtask
+
   // Power-up and the run
 
   task automatic power_up();
@@ -3200,6 +3475,10 @@ module dbf_tb;
       axi_reset_update_tests();
     if (test_name == "lock")
       back_to_back_tests();
+    if (test_name == "core_reset")
+      core_first_edge_test();
+    if (test_name == "axi_reset")
+      first_edge_axi_tests();
 
     // Let any search of the last frame finish before the closing checks
     wait (!axi_reset_busy);
