@@ -408,10 +408,15 @@ module dbf_tb;
   endfunction
 
   function automatic bit load_phase(input int k);
+    return load_set($sformatf("phase%0d", k));
+  endfunction
+
+  // The four files of a phase, or of a set that a test of the bench runs by itself
+  function automatic bit load_set(input string prefix);
     string name;
     bit ok;
     ok = 1'b1;
-    name = case_file($sformatf("phase%0d_regs.hex", k));
+    name = case_file({prefix, "_regs.hex"});
     if (file_exists(name)) begin
       regs_mem[0] = 'x;
       $readmemh(name, regs_mem);
@@ -420,7 +425,7 @@ module dbf_tb;
       fail($sformatf("missing case file %0s", name));
       ok = 1'b0;
     end
-    name = case_file($sformatf("phase%0d_stim.hex", k));
+    name = case_file({prefix, "_stim.hex"});
     if (file_exists(name)) begin
       stim_mem[0] = 'x;
       $readmemh(name, stim_mem);
@@ -429,7 +434,7 @@ module dbf_tb;
       fail($sformatf("missing case file %0s", name));
       ok = 1'b0;
     end
-    name = case_file($sformatf("phase%0d_expect.hex", k));
+    name = case_file({prefix, "_expect.hex"});
     if (file_exists(name)) begin
       exp_mem[0] = 'x;
       $readmemh(name, exp_mem);
@@ -438,7 +443,7 @@ module dbf_tb;
       fail($sformatf("missing case file %0s", name));
       ok = 1'b0;
     end
-    name = case_file($sformatf("phase%0d_check.hex", k));
+    name = case_file({prefix, "_check.hex"});
     if (file_exists(name)) begin
       check_mem[0] = 'x;
       $readmemh(name, check_mem);
@@ -2497,34 +2502,64 @@ module dbf_tb;
     axi_release();
   endtask
 
-  // A frame whose in_sof the core takes while an AXI reset is held, or just after, with CTRL = 0 and
-  // 16x8 loaded before. The reset covers edges A + offset to A + offset + RESET_HOLD - 1. The core
-  // must load the defaults, so the frame is 3840 wide and deringed, and its acknowledge sets UPDATE_DONE
-  // only if the first edge after the reset sees it. A core reset ends the frame.
-  localparam logic [39:0] FLAT_PAIR = 40'h80_2008_0200;
-
-  task automatic axi_reset_load_trial(input int offset, input int parity, input bit seen, input bit full_row);
+  // A frame whose in_sof the core takes while an AXI reset is held, or just after. The case's lock set
+  // locks both axes first, since the defaults leave the manual grids off and deblocking needs a grid.
+  // Its defaults set then loads settings that differ from the defaults in every field, 16x8 among
+  // them. The reset covers edges A + offset to A + offset + RESET_HOLD - 1, and the frame's acknowledge
+  // sets UPDATE_DONE only if the first edge after the reset sees it. The frame must run on the
+  // defaults: its first rows match the model's, and no row of 3840 pixels is short or long. Nine rows
+  // without FRAME_DONE or EXTRA_LINES, then an in_sof that finds the frame open, show a height above
+  // the 8 from before. A core reset ends the frame, which would otherwise fill 2160 rows.
+  task automatic axi_reset_load_trial(input int offset, input int parity, input bit seen);
     string what;
     bit ok;
-    logic [39:0] data;
+    bit cut;
+    int pairs_sent;
+    int expected;
+    logic [31:0] data;
+    logic [75:0] entry;
 
     what = $sformatf("in_sof in an AXI reset from acknowledge %0d, parity %0d", offset, parity);
     axi_acquire();
-    axi_write(A_CTRL, 32'h0);
-    axi_write(A_FRAME_SIZE, 32'h0008_0010);
+    wait_quiet();
+    axi_release();
+
+    // Lock on the case's picture
+    if (!load_set("lock"))
+      return;
+    write_regs();
+    wait_after_reset();
+    exp_index = 1;
+    send_stimulus(0, 1'b0, 1'b0, cut);
+    wait_outputs();
+    idle_cycles(300);
+    axi_acquire();
+    wait_quiet();
+    axi_release();
+    read_checks();
+
+    // Settings from before the reset, loaded by a 16x8 frame
+    if (!load_set("defaults"))
+      return;
+    write_regs();
+    axi_acquire();
     axi_write(A_IRQ_ENABLE, UPDATE_DONE);
     arm_load();
     bench_frame(16, 8, -1, -1, 0);
     ack_trial(SIDE_NONE, 0, parity);
-    expect_ack(1'b1, {what, ": load of CTRL 0 and 16x8 before it"});
+    expect_ack(1'b1, {what, ": load of the settings before it"});
+    axi_release();
 
-    // A flat picture with luma 520 at pixel 4 of the first row, which only deringing moves
-    bench_frame(16, 8, -1, -1, 0);
+    // The first three pairs of the picture, its in_sof in the reset
+    void'(load_set("defaults"));
+    pairs_sent = stim_count;
+    expected = exp_count;
     stim_count = 3;
     exp_count = 0;
-    for (int i = 1; i <= 3; i++)
-      stim_mem[i][39:0] = FLAT_PAIR | (i == 3 ? 40'h8 : 40'h0);
+    compare_mode = COMPARE_EXACT;
+    axi_acquire();
     ack_trial(SIDE_AXI_RESET, offset, parity);
+    exp_count = expected;
     if (trial_ack < side_edge || trial_ack > side_edge + RESET_HOLD || (trial_ack == side_edge + RESET_HOLD) != seen)
       fail($sformatf("%0s: acknowledge at edge %0d, reset from edge %0d to %0d", what, trial_ack, side_edge,
                      side_edge + RESET_HOLD - 1));
@@ -2536,35 +2571,39 @@ module dbf_tb;
     if (seen)
       update_pending = 1'b0;
 
-    // The rest of the first row at the default width, so neither SHORT_LINE nor LONG_LINE is set
-    if (full_row) begin
-      build_pairs = 1920;
-      for (int x = 3; x < build_pairs; x++) begin
-        send_pair(1'b0, x == build_pairs - 1, FLAT_PAIR, ok);
-        if (!ok)
-          break;
-      end
-      idle_cycles(40);
-      expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": a row of 3840 pixels"});
-      expect_read(A_IRQ_STATUS, 32'hFFFF_FFFF, seen ? UPDATE_DONE : 32'h0, {what, ": IRQ_STATUS after the row"});
-
-      // A second row and the start of a third bring out the first pairs
-      compare_mode = COMPARE_COUNT;
-      outputs_counted = 0;
-      for (int x = 0; x < build_pairs + 8; x++) begin
-        send_pair(1'b0, x == build_pairs - 1, FLAT_PAIR, ok);
-        if (!ok)
-          break;
-      end
-      idle_cycles(40);
-      compare_mode = COMPARE_EXACT;
-      data = counted_first[2][39:0];
-      if (outputs_counted < 4 || data[9:0] <= 10'd512 || data[9:0] >= 10'd520)
-        fail($sformatf("%0s: %0d pairs out, pixel 4 of the first row reads %0d for 520 in, not deringed", what,
-                       outputs_counted, data[9:0]));
+    // Every shadowed register reads its default
+    for (int i = 1; i <= check_count; i++) begin
+      entry = check_mem[i];
+      axi_read(entry[75:64], data);
+      if ((data & entry[63:32]) !== entry[31:0])
+        fail($sformatf("%0s: %03h reads %08h after the reset, expected %08h", what, entry[75:64], data, entry[31:0]));
     end
     axi_release();
+
+    // The rest of the rows, against the model's output on the defaults
+    for (int i = 4; i <= pairs_sent; i++) begin
+      send_pair(stim_mem[i][41], stim_mem[i][40], stim_mem[i][39:0], ok);
+      if (!ok)
+        break;
+    end
+    input_idle();
+    wait_outputs();
+    idle_cycles(40);
+    axi_acquire();
+    expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": rows of 3840 pixels past the eighth"});
+    expect_read(A_IRQ_STATUS, 32'hFFFF_FFFF, seen ? UPDATE_DONE : 32'h0, {what, ": IRQ_STATUS after the rows"});
+    axi_release();
+
+    // The next in_sof comes early for a frame of more than nine rows
+    compare_mode = COMPARE_COUNT;
+    send_pair(1'b1, 1'b0, stim_mem[1][39:0], ok);
+    input_idle();
+    idle_cycles(40);
+    axi_acquire();
+    expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h4, {what, ": EARLY_SOF after nine rows"});
+    axi_release();
     core_reset_pulse(1'b0);
+    compare_mode = COMPARE_EXACT;
   endtask
 
   // An AXI reset alone whose first edge is the acknowledge edge, then one an edge later, both while
@@ -2612,10 +2651,10 @@ module dbf_tb;
 
     // An in_sof inside the reset, in both phases, then in each phase an in_sof in the reset's last
     // axi_clk cycle, so that the core loads in its last core cycle or in the one before
-    axi_reset_load_trial(-3, 0, 1'b0, 1'b1);
-    axi_reset_load_trial(-3, 1, 1'b0, 1'b0);
-    axi_reset_load_trial(2 - RESET_HOLD - ack_edges[0], 0, 1'b0, 1'b0);
-    axi_reset_load_trial(2 - RESET_HOLD - ack_edges[1], 1, 1'b1, 1'b1);
+    axi_reset_load_trial(-3, 0, 1'b0);
+    axi_reset_load_trial(-3, 1, 1'b0);
+    axi_reset_load_trial(2 - RESET_HOLD - ack_edges[0], 0, 1'b0);
+    axi_reset_load_trial(2 - RESET_HOLD - ack_edges[1], 1, 1'b1);
 
     axi_acquire();
     axi_write(A_IRQ_ENABLE, UPDATE_DONE);

@@ -201,6 +201,12 @@ class Stimulus:
                 gaps[0] += int(rng.integers(line_gaps[0], line_gaps[1] + 1))
             self.line(words[y], sof=y == 0, gaps=gaps)
 
+    @staticmethod
+    def frame_entries(words):
+        stimulus = Stimulus()
+        stimulus.frame(words)
+        return stimulus.finish()
+
     def finish(self):
         if self.waiting:
             self.entries.append((min(self.waiting, IDLE_FIELD_MAX), 1, 0, 0, 0))
@@ -255,6 +261,11 @@ class Case:
         self.model = dbf.DbfModel(sigma_cols)
         self.phases = []
         self.results = []
+        self.extras = []
+
+    def extra(self, prefix, regs, entries, expect, checks):
+        """A set of files beside the phases, which the testbench runs in a test of its own."""
+        self.extras.append((prefix, regs, entries, expect, checks))
 
     def run(self, phase):
         """Run one phase on the model and keep its files' contents; returns the model for inspection."""
@@ -309,6 +320,11 @@ class Case:
             write_hex(folder / f"phase{index}_stim.hex", 64, [stim_word(e) for e in entries])
             write_hex(folder / f"phase{index}_expect.hex", 42, [int(w) for w in expect])
             write_hex(folder / f"phase{index}_check.hex", 76, [a << 64 | m << 32 | v for a, m, v in checks])
+        for prefix, regs, entries, expect, checks in self.extras:
+            write_hex(folder / f"{prefix}_regs.hex", 44, [a << 32 | d for a, d in regs])
+            write_hex(folder / f"{prefix}_stim.hex", 64, [stim_word(e) for e in entries])
+            write_hex(folder / f"{prefix}_expect.hex", 42, [int(w) for w in expect])
+            write_hex(folder / f"{prefix}_check.hex", 76, [a << 64 | m << 32 | v for a, m, v in checks])
 
     def phase_summaries(self):
         for index, (phase, (entries, expect, checks)) in enumerate(zip(self.phases, self.results)):
@@ -614,7 +630,97 @@ def case_axi_reset():
                            note="write cancels"))
     if model.settings.search_en or model.settings.sigma != 60:
         raise AssertionError("axi_reset: the write did not cancel the load")
+    axi_reset_defaults(case)
     return case
+
+# Settings that differ from the defaults in every field, and the grids the lock frame is made with
+PRE_DEFAULTS = [(dbf.CTRL, ctrl(deblock=False, dering=False, bypass=True, search=False)),
+                (dbf.FRAME_SIZE, frame_size(16, 8)), (dbf.DETECT, detect(24, 60)),
+                (dbf.STRENGTH_Y0, 0x77777771), (dbf.STRENGTH_Y1, 0xFFFFFFFF),
+                (dbf.STRENGTH_C0, 0x77777771), (dbf.STRENGTH_C1, 0xFFFFFFFF),
+                (dbf.DERING, dering_word(60, 300)), (dbf.SEARCH_RANGE, 0x00500048),
+                (dbf.SEARCH_CTRL, search_ctrl(frames=3, harmonic=7, hyst=5, lock=1, unlock=4, ratio=12)),
+                (dbf.MANUAL_COL, manual(64, 8)), (dbf.MANUAL_ROW, manual(96, 16))]
+DEFAULTS_LOCK_GRIDS = ((77, 45), (75, 30))
+DEFAULTS_ROWS = 9
+
+
+def axi_reset_defaults(case):
+    """Files of the bench's test of an in_sof inside an AXI reset, which must load every default.
+
+    The bench locks both axes on a 64x32 frame (lock_*), loads PRE_DEFAULTS and takes a 16x8 frame on
+    them, and then sends DEFAULTS_ROWS rows of a 3840-wide picture whose in_sof falls in the reset
+    (defaults_*). The expected rows are those that the received rows decide. Every field that shows in
+    these rows is checked here to change them when it keeps its value from before the reset.
+    """
+    width, height = 64, 32
+    col_grid, row_grid = DEFAULTS_LOCK_GRIDS
+    model = dbf.DbfModel()
+    lock_regs = dict(dbf.SHADOWED_DEFAULTS)
+    lock_regs.update({dbf.CTRL: ctrl(bypass=True), dbf.FRAME_SIZE: frame_size(width, height),
+                      dbf.SEARCH_RANGE: 0x00500048, dbf.SEARCH_CTRL: search_ctrl(lock=1)})
+    lock_regs = list(lock_regs.items()) + [(dbf.UPDATE, 1)]
+    for address, data in lock_regs:
+        model.axi_write(address, data)
+    stimulus = Stimulus()
+    stimulus.frame(picture(width, height, 5200, col_grid, row_grid))
+    entries = stimulus.finish()
+    feed(model, entries)
+    model.idle(blanking(width, height))
+    if not (model.col_lock.locked and model.row_lock.locked):
+        raise AssertionError("axi_reset: the lock frame locked no grid")
+    checks = [(address, mask, model.axi_read(address) & mask) for address, mask in STATUS_CHECKS]
+    case.extra("lock", lock_regs, entries, model.take_outputs(), checks)
+    grids = ((model.col_lock.pitch, model.col_lock.phase), (model.row_lock.pitch, model.row_lock.phase))
+
+    # Settings before the reset, loaded by a 16x8 frame
+    for address, data in PRE_DEFAULTS + [(dbf.UPDATE, 1)]:
+        model.axi_write(address, data)
+    bench_frame = np.arange(64, dtype=np.int64).reshape(8, 8) * 0x0100401
+    feed(model, Stimulus.frame_entries(bench_frame))
+    before = model.settings
+    model.take_outputs()
+
+    # The reset, and the picture with its in_sof inside it
+    model.axi_reset()
+    checks = [(address, 0xFFFFFFFF, model.axi_read(address)) for address in dbf.SHADOWED_DEFAULTS]
+    words = picture(dbf.MAX_WIDTH, DEFAULTS_ROWS, 5201, *grids)
+    stimulus = Stimulus()
+    stimulus.frame(words)
+    entries = stimulus.finish()
+    feed(model, entries)
+    expect = model.partial_outputs()
+    if model.settings != dbf.Settings.defaults() or model.geom_status or model.irq_status & dbf.FRAME_DONE:
+        raise AssertionError("axi_reset: the in_sof in the reset did not load the defaults")
+    if len(expect) != (DEFAULTS_ROWS - 2) * dbf.MAX_WIDTH // 2:
+        raise AssertionError(f"axi_reset: {len(expect)} output pairs decided by the defaults picture")
+
+    # Each field at its value from before the reset must change the rows
+    rows = DEFAULTS_ROWS - 2
+    luma, cb, cr = dbf.unpack_pairs(words)
+    settings = dbf.Settings.defaults()
+
+    def output(changed, grids=grids):
+        planes = dbf.filter_frame(luma, cb, cr, changed, *grids)
+        return dbf.pack_pairs(*planes)[:rows]
+
+    reference = output(settings)
+    fields = ["deblock_en", "dering_en", "bypass", "det_thr", "edge_thr", "sigma", "dr_edge_thr"]
+    variants = {name: settings.changed(**{name: getattr(before, name)}) for name in fields}
+    for name, half in (("luma_strength", slice(0, 8)), ("chroma_strength", slice(8, 16)),
+                       ("luma_strength", slice(8, 16)), ("chroma_strength", slice(0, 8))):
+        table = list(getattr(settings, name))
+        table[half] = getattr(before, name)[half]
+        variants[f"{name}[{half.start}:{half.stop}]"] = settings.changed(**{name: tuple(table)})
+    for name, variant in variants.items():
+        if np.array_equal(output(variant), reference):
+            raise AssertionError(f"axi_reset: {name} from before the reset leaves the defaults picture unchanged")
+    for axis, manual_grid in ((0, before.manual_col), (1, before.manual_row)):
+        changed = list(grids)
+        changed[axis] = manual_grid[1:]
+        if np.array_equal(output(settings, changed), reference):
+            raise AssertionError(f"axi_reset: the manual grid of axis {axis} leaves the defaults picture unchanged")
+    case.extra("defaults", PRE_DEFAULTS, entries, expect, checks)
 
 
 def case_registers():
