@@ -575,13 +575,15 @@ bench:
 
 # Two whole 3840x2160 frames against the model, outside CI, in about two minutes, most of them in the
 # generator. FRAME4K_ROWS=64 runs a slice, and FRAME4K_FAULT=1 plants a wrong pixel and a wrong pitch,
-# which must fail.
+# which must fail. FRAME4K_AXI_RESET=1 takes every in_sof inside an AXI reset, so that the frames run
+# on the defaults, whole height and searches included.
 .PHONY: frame4k
 FRAME4K        := build/frame4k
 FRAME4K_ROWS   := 2160
 FRAME4K_FRAMES := 2
 FRAME4K_SEED   := 1
 FRAME4K_FAULT  := 0
+FRAME4K_AXI_RESET := 0
 FRAME4K_FILES  := $(RTL) tb/models/icg_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
                   tb/dbf_frame4k_tb.sv
 
@@ -589,13 +591,15 @@ frame4k: $(FRAME4K_FILES) tests/cases/generate.py model/dbf_model.py
 	@mkdir -p $(FRAME4K)
 	@rm -f $(FRAME4K)/summary.txt $(FRAME4K)/sim.log
 	python3 tests/cases/generate.py --frame4k $(FRAME4K)/case --seed $(FRAME4K_SEED) --rows $(FRAME4K_ROWS) \
-	  --frames $(FRAME4K_FRAMES) $(if $(filter 1,$(FRAME4K_FAULT)),--fault) > $(FRAME4K)/generate.log 2>&1 \
+	  --frames $(FRAME4K_FRAMES) $(if $(filter 1,$(FRAME4K_FAULT)),--fault) \
+	  $(if $(filter 1,$(FRAME4K_AXI_RESET)),--axi-reset) > $(FRAME4K)/generate.log 2>&1 \
 	  || { tail -20 $(FRAME4K)/generate.log; exit 1; }
 	@printf '%s\n' $(FRAME4K_FILES) > $(FRAME4K)/files.f
 	@start=$$(date +%s); \
 	$(call simulate,$(FRAME4K)/files.f,+dir=$(FRAME4K)/case,dbf_frame4k_tb,$(FRAME4K_SEED)) > $(FRAME4K)/sim.log 2>&1 \
 	  || echo "frame4k: the simulator exited with $$?" >> $(FRAME4K)/sim.log; \
 	{ echo "frame4k: $(FRAME4K_FRAMES) frames of 3840x$(FRAME4K_ROWS), seed $(FRAME4K_SEED), fault $(FRAME4K_FAULT)," \
+	    "in_sof in AXI reset $(FRAME4K_AXI_RESET)," \
 	    "simulated in $$(( $$(date +%s) - start )) s"; \
 	  cat $(FRAME4K)/generate.log; \
 	  grep -E '^(FIGURE|FRAME4K FAIL|frame4k: the simulator|frame4k_tb: (search|frame [0-9]+:|[0-9]+ cycles|PASS|FAIL))' \

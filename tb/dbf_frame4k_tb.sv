@@ -29,6 +29,7 @@ module dbf_frame4k_tb;
   localparam logic [11:0] A_COL_GRID      = 12'h044;
   localparam logic [11:0] A_ROW_GRID      = 12'h048;
   localparam logic [11:0] A_IRQ_STATUS    = 12'h050;
+  localparam logic [11:0] A_IRQ_ENABLE    = 12'h054;
   localparam logic [11:0] A_SEARCH_CYCLES = 12'h05C;
   localparam logic [31:0] ID_VALUE        = 32'h4442_4602;
 
@@ -126,10 +127,10 @@ module dbf_frame4k_tb;
     end
   endfunction
 
-  // Case files: frame.hex {width, height, frames, blanking}, regs.hex, searches.hex {LOCK_STATUS[7:0],
+  // Case files: frame.hex {width, height, frames, blanking, in_sof in AXI reset}, regs.hex, searches.hex {LOCK_STATUS[7:0],
   // COL_GRID[15:0], ROW_GRID[15:0]} after each search, and stim.hex and expect.hex, which are read as
   // the run goes because two frames do not fit a bench array
-  logic [31:0] frame_mem  [0:4];
+  logic [31:0] frame_mem  [0:5];
   logic [43:0] regs_mem   [0:16];
   logic [39:0] search_mem [0:SEARCHES_MAX];
   int          width;
@@ -137,6 +138,7 @@ module dbf_frame4k_tb;
   int          pairs;
   int          frames;
   int          blanking;
+  bit          sof_in_reset;
   int          regs_count;
   int          search_count;
   int          stim_fd;
@@ -187,7 +189,8 @@ module dbf_frame4k_tb;
     $readmemh({folder, "/regs.hex"}, regs_mem);
     search_mem[0] = 'x;
     $readmemh({folder, "/searches.hex"}, search_mem);
-    if ($isunknown({frame_mem[0], frame_mem[1], frame_mem[2], frame_mem[3], frame_mem[4]}) || frame_mem[0] != 4) begin
+    if ($isunknown({frame_mem[0], frame_mem[1], frame_mem[2], frame_mem[3], frame_mem[4], frame_mem[5]}) ||
+        frame_mem[0] != 5) begin
       fail("frame.hex unreadable");
       return 1'b0;
     end
@@ -195,6 +198,7 @@ module dbf_frame4k_tb;
     height = int'(frame_mem[2]);
     frames = int'(frame_mem[3]);
     blanking = int'(frame_mem[4]);
+    sof_in_reset = frame_mem[5][0];
     pairs = width / 2;
     if (pairs > PAIRS_MAX || pairs < 8 || height < 8 || frames < 1 || frames > FRAMES_MAX) begin
       fail($sformatf("frame.hex: %0dx%0d, %0d frames, outside the bench", width, height, frames));
@@ -459,6 +463,34 @@ module dbf_frame4k_tb;
   // Pixel stream: one pair a cycle whenever in_ready allows, idle runs timed rather than counted
 
   bit stream_done = 1'b0;
+  bit axi_busy = 1'b0;
+  int sofs_in_reset = 0;
+
+  // Each in_sof waits for an AXI reset, in the core cycle after an axi_clk edge or in the one after
+  // that, by turns. The reset ends three axi_clk cycles after the in_sof is taken.
+  task automatic enter_axi_reset();
+    in_valid = 1'b0;
+    wait (!axi_busy);
+    axi_busy = 1'b1;
+    axi_align();
+    s_axi_aresetn = 1'b0;
+    repeat (2)
+      axi_align();
+    if (sofs_in_reset % 2 == 1) begin
+      @(posedge core_clk);
+      #(DRIVE_NS);
+    end
+  endtask
+
+  task automatic leave_axi_reset();
+    repeat (3)
+      axi_align();
+    s_axi_aresetn = 1'b1;
+    for (int i = 1; i <= regs_count; i++)
+      if (regs_mem[i][43:32] == A_IRQ_ENABLE)
+        axi_write(regs_mem[i][43:32], regs_mem[i][31:0]);
+    axi_busy = 1'b0;
+  endtask
 
   task automatic drive_stream();
     logic [63:0] entry;
@@ -476,6 +508,8 @@ module dbf_frame4k_tb;
       end
       if (entry[42])
         continue;
+      if (sof_in_reset && entry[41])
+        enter_axi_reset();
       in_valid = 1'b1;
       in_sof = entry[41];
       in_eol = entry[40];
@@ -491,6 +525,14 @@ module dbf_frame4k_tb;
         end
       end while (c_in_ready !== 1'b1);
       #(DRIVE_NS);
+      if (sof_in_reset && entry[41]) begin
+        if (s_axi_aresetn !== 1'b0)
+          fail($sformatf("in_sof %0d taken outside the AXI reset", sofs_in_reset));
+        sofs_in_reset = sofs_in_reset + 1;
+        fork
+          leave_axi_reset();
+        join_none
+      end
     end
     in_valid = 1'b0;
     stream_done = 1'b1;
@@ -500,7 +542,6 @@ module dbf_frame4k_tb;
 
   int  searches_done = 0;
   int  aborts = 0;
-  bit  axi_busy = 1'b0;
   real worst_per_bin = 0.0;
   int  worst_search = 0;
 
@@ -562,7 +603,7 @@ module dbf_frame4k_tb;
     logic [31:0] events;
     int irq_cycle;
     forever begin
-      wait (irq === 1'b1);
+      wait (irq === 1'b1 && !axi_busy);
       irq_cycle = cycle;
       axi_busy = 1'b1;
       axi_read(A_IRQ_STATUS, events);
@@ -646,8 +687,9 @@ module dbf_frame4k_tb;
       $display("frame4k_tb: FAIL, case %0s not loaded", folder);
       $finish;
     end
-    $display("frame4k_tb: %0s: %0d frames of %0dx%0d, vertical blanking %0d cycles, %0d stimulus entries, %0d outputs, %0d searches",
-             folder, frames, width, height, blanking, stim_count, expect_count, search_count);
+    $display("frame4k_tb: %0s: %0d frames of %0dx%0d, vertical blanking %0d cycles, %0d stimulus entries, %0d outputs, %0d searches%0s",
+             folder, frames, width, height, blanking, stim_count, expect_count, search_count,
+             sof_in_reset ? ", every in_sof in an AXI reset" : "");
 
     power_up();
     for (int i = 1; i <= regs_count; i++)
@@ -708,6 +750,8 @@ module dbf_frame4k_tb;
       fail($sformatf("%0d frames in and %0d out, expected %0d", in_frame + 1, frames_out, frames));
     if (searches_done != search_count)
       fail($sformatf("%0d searches completed, expected %0d", searches_done, search_count));
+    if (sof_in_reset && sofs_in_reset != frames)
+      fail($sformatf("%0d in_sofs taken in an AXI reset, expected %0d", sofs_in_reset, frames));
     $display("frame4k_tb: %0d cycles, %0d pairs in, %0d out, %0d mismatches, %0d latency samples, %0d searches, worst %0d cycles, %0d aborted",
              cycle, in_pairs, out_count, mismatches, latency_samples, searches_done, worst_search, aborts);
     if (errors == 0)

@@ -1011,27 +1011,38 @@ class HexWriter:
             raise ValueError(f"{self.file.name}: {self.written} entries written, {self.count} announced")
 
 
-def frame4k(folder, seed, height, frames, blanking, fault):
+def frame4k(folder, seed, height, frames, blanking, fault, axi_reset=False):
     """Frames of 3840 x height at full rate, lines back to back, blanking idle cycles after each frame.
 
     With LOCK_COUNT = 1 every strong search locks its own winner, so the grid registers after a search
     show that search's pitch and phase. The first frame runs unlocked and the later ones on the lock.
     With fault, one expected pixel of the last frame and the column pitch of the last search are wrong.
+
+    With axi_reset the bench takes every in_sof while an AXI reset is held, in alternate phases of
+    axi_clk, so every frame runs on the defaults. The settings written before differ from them (64
+    rows, deblocking, deringing and search off), and with the default LOCK_COUNT = 2 the first search
+    leaves both axes unlocked and the second locks.
     """
     width = dbf.MAX_WIDTH
     pairs = width // 2
     col_grid, row_grid = FRAME4K_GRIDS
     if not 0 < blanking <= IDLE_FIELD_MAX:
         raise ValueError(f"blanking {blanking} outside the stimulus idle field")
+    if axi_reset and height != dbf.MAX_HEIGHT:
+        raise ValueError(f"frames loaded with the defaults are {dbf.MAX_HEIGHT} rows, not {height}")
     folder.mkdir(parents=True, exist_ok=True)
     model = dbf.DbfModel(search_wait=planned_search_wait)
     model.begin_phase()
-    regs = [(dbf.FRAME_SIZE, frame_size(width, height)), (dbf.SEARCH_CTRL, search_ctrl(lock=1)),
-            (dbf.IRQ_ENABLE, dbf.SEARCH_DONE | dbf.SEARCH_ABORT), (dbf.UPDATE, 1)]
+    irq_enable = (dbf.IRQ_ENABLE, dbf.SEARCH_DONE | dbf.SEARCH_ABORT)
+    regs = [(dbf.FRAME_SIZE, frame_size(width, height)), (dbf.SEARCH_CTRL, search_ctrl(lock=1)), irq_enable,
+            (dbf.UPDATE, 1)]
+    if axi_reset:
+        regs = [(dbf.FRAME_SIZE, frame_size(width, 64)), (dbf.CTRL, ctrl(False, False, False, False)),
+                (dbf.SEARCH_CTRL, search_ctrl(lock=1)), irq_enable, (dbf.UPDATE, 1)]
     for address, data in regs:
         model.axi_write(address, data)
     write_hex(folder / "regs.hex", 44, [a << 32 | d for a, d in regs])
-    write_hex(folder / "frame.hex", 32, [width, height, frames, blanking])
+    write_hex(folder / "frame.hex", 32, [width, height, frames, blanking, int(axi_reset)])
 
     stim = HexWriter(folder / "stim.hex", 64, frames * height * pairs + 1)
     expect = HexWriter(folder / "expect.hex", 42, frames * height * pairs)
@@ -1055,6 +1066,11 @@ def frame4k(folder, seed, height, frames, blanking, fault):
         if f:
             flags[0, 0] |= np.uint64(blanking << 44)
         stim.add(words.astype(np.uint64) | flags)
+
+        # The bench writes IRQ_ENABLE again once the reset is released
+        if axi_reset:
+            model.axi_reset()
+            model.axi_write(*irq_enable)
         last = pairs - 1
         for y in range(height):
             line = words[y].tolist()
@@ -1080,7 +1096,10 @@ def frame4k(folder, seed, height, frames, blanking, fault):
         for result, axis in ((col, "columns"), (row, "rows")):
             if not result.strong:
                 raise AssertionError(f"frame4k: search {index} weak on the {axis}")
-        if registers != (3 << 32 | col.phase << 24 | col.pitch << 16 | row.phase << 8 | row.pitch):
+        if axi_reset and index == 0:
+            if registers:
+                raise AssertionError(f"frame4k: the first search locked with LOCK_COUNT = 2 ({registers:#x})")
+        elif registers != (3 << 32 | col.phase << 24 | col.pitch << 16 | row.phase << 8 | row.pitch):
             raise AssertionError(f"frame4k: search {index} did not lock its own winner ({registers:#x})")
         if height == dbf.MAX_HEIGHT and ((col.pitch, col.phase), (row.pitch, row.phase)) != FRAME4K_GRIDS:
             raise AssertionError(f"frame4k: search {index} found {col.pitch}/{col.phase} x {row.pitch}/{row.phase}")
@@ -1129,6 +1148,8 @@ def main():
     parser.add_argument("--frames", type=int, default=2, help="frames of --frame4k")
     parser.add_argument("--blanking", type=int, default=300000, help="idle cycles after each --frame4k frame")
     parser.add_argument("--fault", action="store_true", help="plant a wrong pixel and pitch in --frame4k")
+    parser.add_argument("--axi-reset", action="store_true",
+                        help="every --frame4k in_sof inside an AXI reset, so that the frames run on the defaults")
     args = parser.parse_args()
 
     if args.frame4k:
@@ -1136,7 +1157,7 @@ def main():
             parser.error("--frame4k takes no case names and no --check")
         if not 8 <= args.rows <= dbf.MAX_HEIGHT or args.frames < 1:
             parser.error("--rows must lie in 8..2160 and --frames be at least 1")
-        frame4k(args.frame4k, args.seed, args.rows, args.frames, args.blanking, args.fault)
+        frame4k(args.frame4k, args.seed, args.rows, args.frames, args.blanking, args.fault, args.axi_reset)
         return 0
 
     names = args.names or list(CASES)
