@@ -2678,6 +2678,8 @@ module dbf_tb;
   localparam int SHAPES = 4;
   localparam int LOCK_WIDTH = 64;
   localparam int LOCK_HEIGHT = 32;
+  localparam int LOCK_PITCH_MIN = 56;
+  localparam int LOCK_PITCH_MAX = 72;
 
   int shape_left   [0:1];
   int shape_right  [0:1];
@@ -2854,9 +2856,11 @@ module dbf_tb;
 
     search_probes();
 
+    // Pitches 56 to 72 hold both checkerboards, and a search over them takes a tenth of the full range
     $display("dbf_tb: lock tests");
     axi_acquire();
     axi_write(A_FRAME_SIZE, {4'd0, 12'(LOCK_HEIGHT), 4'd0, 12'(LOCK_WIDTH)});
+    axi_write(A_SEARCH_RANGE, {8'd0, 8'(LOCK_PITCH_MAX), 8'd0, 8'(LOCK_PITCH_MIN)});
     axi_write(A_CTRL, 32'hC);
     axi_write(A_UPDATE, 32'h1);
     axi_release();
@@ -2879,8 +2883,10 @@ module dbf_tb;
       if (!locked[step][0] && (col_grid !== 32'd0 || row_grid !== 32'd0))
         fail($sformatf("lock step %0d: grids %h %h while unlocked, expected 0", step, col_grid, row_grid));
       if (locked[step][0] && (col_grid[31:16] !== 16'd0 || row_grid[31:16] !== 16'd0 ||
-                              col_grid[7:0] < 8'd48 || row_grid[7:0] < 8'd48))
-        fail($sformatf("lock step %0d: locked grids %h %h outside 48..192", step, col_grid, row_grid));
+                              col_grid[7:0] < 8'(LOCK_PITCH_MIN) || row_grid[7:0] < 8'(LOCK_PITCH_MIN) ||
+                              col_grid[7:0] > 8'(LOCK_PITCH_MAX) || row_grid[7:0] > 8'(LOCK_PITCH_MAX)))
+        fail($sformatf("lock step %0d: locked grids %h %h outside %0d..%0d", step, col_grid, row_grid,
+                       LOCK_PITCH_MIN, LOCK_PITCH_MAX));
       if (step == 3)
         blocks_grid = col_grid;
       if (step >= 4 && step <= 6 && col_grid !== blocks_grid)

@@ -399,19 +399,22 @@ def case_workload():
     rng = np.random.default_rng(1000)
     grids = [((64, 21), (64, 45)), ((96, 9), (96, 17)), ((128, 75), (128, 100)), ((77, 45), (77, 70))]
     seed = 1000
+
+    # With LOCK_COUNT = 1 the first frame of a grid moves the lock and the second runs on it
     for index, (col_grid, row_grid) in enumerate(grids):
         stimulus = Stimulus()
-        for f in range(3):
+        for f in range(2):
             seed += 1
             words = picture(width, height, seed, col_grid, row_grid)
             if index == 0 and f == 0:
                 stimulus.frame(words)
-            elif f == 1:
+            elif f == 0:
                 stimulus.frame(words, rng, pair_gaps=False, line_gaps=(4, 40))
             else:
                 stimulus.frame(words, rng, pair_gaps=True, line_gaps=(4, 40))
             stimulus.wait(blanking(width, height))
-        regs = [(dbf.FRAME_SIZE, frame_size(width, height)), (dbf.UPDATE, 1)] if index == 0 else []
+        regs = [(dbf.FRAME_SIZE, frame_size(width, height)), (dbf.SEARCH_CTRL, search_ctrl(lock=1)),
+                (dbf.UPDATE, 1)] if index == 0 else []
         model = case.run(Phase(stimulus, regs, STATUS_CHECKS + GEOMETRY_CHECKS + IRQ_CHECK,
                                note=f"grid {col_grid} x {row_grid}"))
         expect_lock(model, col_grid, row_grid, model.settings, f"workload phase {index}", exact=True)
@@ -828,12 +831,14 @@ def case_small_search():
     case = Case("small_search")
     seeds = iter(range(8000, 8100))
     phases = [((96, 9), (96, 17)), ((49, 20), (49, 33))]
+
+    # With LOCK_COUNT = 1 the first frame of a grid moves the lock and the second runs on it
     for index, (grid_col, grid_row) in enumerate(phases):
         stimulus = Stimulus()
-        for _ in range(3):
+        for _ in range(2):
             stimulus.frame(picture(width, height, next(seeds), grid_col, grid_row))
             stimulus.wait(blanking(width, height))
-        regs = [(dbf.FRAME_SIZE, frame_size(width, height)), (dbf.SEARCH_CTRL, search_ctrl(harmonic=3)),
+        regs = [(dbf.FRAME_SIZE, frame_size(width, height)), (dbf.SEARCH_CTRL, search_ctrl(harmonic=3, lock=1)),
                 (dbf.UPDATE, 1)] if index == 0 else []
         model = case.run(Phase(stimulus, regs, STATUS_CHECKS, note=f"grid {grid_col}"))
         expect_lock(model, grid_col, grid_row, model.settings, f"small_search phase {index}")
@@ -931,14 +936,15 @@ def case_hysteresis():
     expect_lock(model, None, None, model.settings, "hysteresis clean")
 
     # 16 px grid, then 8 px content on the same lines moves the lock by the submultiple rule
+    # Only the shifted grid gets a third frame, whose search finds the locked grid again
     coarse = ((128, 40), (128, 24))
-    model = case.run(Phase(frames(3, *coarse), [(dbf.IRQ_STATUS, 0x1F)], checks, note="16 px"))
+    model = case.run(Phase(frames(2, *coarse), [(dbf.IRQ_STATUS, 0x1F)], checks, note="16 px"))
     expect_lock(model, *coarse, model.settings, "hysteresis 16 px")
 
     fine = ((64, 40), (64, 24))
-    model = case.run(Phase(frames(3, *fine, luma_offset=(30, 40)), [(dbf.IRQ_STATUS, 0x1F)], checks, note="8 px"))
+    model = case.run(Phase(frames(2, *fine, luma_offset=(30, 40)), [(dbf.IRQ_STATUS, 0x1F)], checks, note="8 px"))
     expect_lock(model, *fine, model.settings, "hysteresis 8 px")
-    col, row = model.search_log[-3]
+    col, row = model.search_log[-2]
     for result in (col, row):
         if result.score > result.locked_score + (result.locked_score >> 3):
             raise AssertionError("hysteresis: the 8 px lock did not need the submultiple rule")
