@@ -244,6 +244,7 @@ module dbf_tb;
   bit          regs_dirty;
   bit          reload_request;
   int          sof_count;
+  int          last_sof_cycle;
 
   function automatic logic [31:0] byte_merge(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strb);
     logic [31:0] result;
@@ -535,6 +536,7 @@ module dbf_tb;
         close_frame(in_frame, 1'b0);
       shadow_frame_start();
       sof_count = sof_count + 1;
+      last_sof_cycle = cycle;
       in_frame = next_frame;
       next_frame = next_frame + 1;
       slot = in_frame % FRAMES_MAX;
@@ -1206,6 +1208,7 @@ module dbf_tb;
   bit traffic_done;
   bit traffic_has_lock;
   int core_reset_axi_cycle;
+  int core_reset_edge;
   bit core_in_reset;
 
   function automatic bit status_reset_value(input logic [11:0] address, input logic [31:0] data);
@@ -1233,9 +1236,12 @@ module dbf_tb;
     axi_read_full(address, now, data, ar_cycle);
     if (address == A_ID && data !== ID_VALUE)
       fail($sformatf("ID read %08h around a core reset", data));
-    if (core_reset_axi_cycle >= 0 && ar_cycle >= core_reset_axi_cycle + 4 && !status_reset_value(address, data))
-      fail($sformatf("status %03h reads %08h during or just after core reset, expected its reset value 0",
-                     address, data));
+    // The status fields read 0 from the RVALID edge r+2 or r+3 on, where r is the first core edge that
+    // samples the reset low, so from every address edge at r or later
+    if (core_reset_axi_cycle >= 0 && edge_cycle[ar_cycle % EDGE_LOG] >= core_reset_edge &&
+        !status_reset_value(address, data))
+      fail($sformatf("status %03h reads %08h with its address taken at core edge %0d, the reset sampled from %0d, expected its reset value 0",
+                     address, data, edge_cycle[ar_cycle % EDGE_LOG], core_reset_edge));
   endtask
 
   // AXI accesses that run across a core reset and start again in its first cycle after
@@ -1294,6 +1300,7 @@ module dbf_tb;
     in_eol = 1'b0;
     in_data = {random32(), 8'(random32())};
     core_reset_axi_cycle = axi_cycle;
+    core_reset_edge = cycle + 1;
     core_reset_bookkeeping();
     repeat (40)
       @(posedge core_clk);
@@ -1769,9 +1776,10 @@ module dbf_tb;
     clear_issued = 1'b1;
   endtask
 
-  // UPDATE written around an in_sof
+  // UPDATE written around an in_sof. It lands at the AXI edge after its handshake, two core cycles on.
   int  update_target_cycle;
   bit  update_issued;
+  int  update_land_cycle;
 
   task automatic timed_update();
     update_issued = 1'b0;
@@ -1779,6 +1787,7 @@ module dbf_tb;
       @(posedge core_clk);
     axi_acquire();
     axi_write(A_UPDATE, 32'h1);
+    update_land_cycle = last_write_cycle + 2;
     axi_release();
     update_issued = 1'b1;
   endtask
@@ -1807,6 +1816,12 @@ module dbf_tb;
     int sof_cycle;
     int height;
     bit cut;
+    bit sof_at_axi_edge;
+    int sweep_hits [0:3];
+    int sweep_ties [0:1];
+    int offset;
+    int set_cycle;
+    int clear_at_set;
 
     phase = phase_count;
     $display("dbf_tb: register tests");
@@ -1987,19 +2002,22 @@ module dbf_tb;
     axi_write(A_GEOM_STATUS, 32'hF);
     axi_write(A_IRQ_STATUS, 32'h1F);
 
-    // FRAME_DONE cleared around the cycle it is set: a clear well before the set leaves it set,
-    // a clear well after removes it, and in between either outcome is allowed
+    // FRAME_DONE cleared around the AXI edge S that sets it, which irq marks. A W1C that lands at S or
+    // before leaves it set, since a set wins in the same cycle, and one that lands after S clears it.
+    // Near the frame end the clear moves by one axi_clk cycle a trial.
     axi_write(A_IRQ_ENABLE, 32'h1);
     axi_release();
+    clear_at_set = 0;
     bench_frame(20, 10, -1, -1, 0);
     sof_cycle = cycle;
     run_bench_frame();
     frame_end = last_output_cycle - sof_cycle;
     idle_cycles(40);
-    for (int offset = -64; offset <= 24; offset += 4) begin
+    for (int offset = -64; offset <= 24; offset += (offset < -20 || offset >= 8) ? 4 : 2) begin
       axi_acquire();
       axi_write(A_IRQ_STATUS, 32'h1);
       axi_release();
+      irq_watch_start();
       bench_frame(20, 10, -1, -1, 0);
       clear_target_cycle = cycle + frame_end + offset - 2;
       fork
@@ -2016,29 +2034,46 @@ module dbf_tb;
         set_outcomes = set_outcomes + 1;
       else
         clear_outcomes = clear_outcomes + 1;
+      set_cycle = edge_cycle[irq_rise_edge % EDGE_LOG];
+      if (irq_rises != 1)
+        fail($sformatf("FRAME_DONE with a clear at cycle %0d: irq rose %0d times", clear_cycle + 2, irq_rises));
+      else if (data[0] !== (clear_cycle + 2 <= set_cycle))
+        fail($sformatf("FRAME_DONE %0s: set at the AXI edge of cycle %0d, the W1C landed at %0d", data[0] ? "kept" : "cleared",
+                       set_cycle, clear_cycle + 2));
+      if (clear_cycle + 2 == set_cycle)
+        clear_at_set = clear_at_set + 1;
       if (clear_cycle < last_output_cycle - 40 && data[0] !== 1'b1)
         fail($sformatf("FRAME_DONE lost: cleared at cycle %0d, frame ended at %0d", clear_cycle, last_output_cycle));
       if (clear_cycle > last_output_cycle + 10 && data[0] !== 1'b0)
         fail($sformatf("FRAME_DONE not cleared: cleared at cycle %0d, frame ended at %0d", clear_cycle,
                        last_output_cycle));
     end
-    $display("dbf_tb: FRAME_DONE clear around the frame end: %0d trials, %0d left set, %0d cleared",
-             clear_set_trials, set_outcomes, clear_outcomes);
-    if (set_outcomes == 0 || clear_outcomes == 0)
-      fail("the FRAME_DONE clear sweep did not reach both sides of the frame end");
+    $display("dbf_tb: FRAME_DONE clear around the frame end: %0d trials, %0d left set, %0d cleared, %0d at the set edge",
+             clear_set_trials, set_outcomes, clear_outcomes, clear_at_set);
+    if (set_outcomes == 0 || clear_outcomes == 0 || clear_at_set == 0)
+      fail($sformatf("the FRAME_DONE clear sweep missed a side of the set edge: %0d set, %0d cleared, %0d at the edge",
+                     set_outcomes, clear_outcomes, clear_at_set));
 
-    // UPDATE written around an in_sof: this frame or the next one takes the new height, never
-    // neither. The first frame is only counted, since either geometry is right for it.
+    // UPDATE written around an in_sof: this frame takes the new height when UPDATE lands before the
+    // core edge after the in_sof, where an idle core loads, and the next frame takes it otherwise. The
+    // first frame is only counted. Each offset runs with two leads before the in_sof, a cycle apart,
+    // so that the core takes it at mid edges and at AXI edges. The search watch is stopped, as its
+    // reads would hold the UPDATE write back past the in_sof, and these frames are not searched.
     latency_off = 1'b1;
-    for (int offset = -10; offset <= 8; offset++) begin
-      height = (offset % 2 == 0) ? 8 : 10;
+    watch_on = 1'b0;
+    for (int i = 0; i < 4; i++)
+      sweep_hits[i] = 0;
+    sweep_ties = '{0, 0};
+    for (int trial = 0; trial < 38; trial++) begin
+      offset = trial / 2 - 10;
+      height = (trial % 2 == 0) ? 8 : 10;
       axi_acquire();
       axi_write(A_FRAME_SIZE, {4'd0, 12'(height), 16'd20});
       axi_write(A_GEOM_STATUS, 32'hF);
       axi_write(A_IRQ_STATUS, UPDATE_DONE);
       axi_release();
       bench_frame(20, 10, -1, -1, 0);
-      stim_mem[1][63:44] = 20'd6;
+      stim_mem[1][63:44] = 20'(6 + trial % 2);
       update_target_cycle = cycle + 4 + offset;
       fork
         timed_update();
@@ -2048,10 +2083,16 @@ module dbf_tb;
       send_stimulus(0, 1'b0, 1'b0, cut);
       wait (update_issued);
       idle_cycles(300);
-      if (outputs_counted != 10 * height && outputs_counted != 10 * (18 - height))
-        fail($sformatf("frame around an UPDATE gave %0d pairs, expected 80 or 100", outputs_counted));
+      if (outputs_counted != 10 * (update_land_cycle <= last_sof_cycle ? height : 18 - height))
+        fail($sformatf("frame around an UPDATE landing at cycle %0d, in_sof taken at %0d: %0d pairs, expected %0d",
+                       update_land_cycle, last_sof_cycle, outputs_counted,
+                       10 * (update_land_cycle <= last_sof_cycle ? height : 18 - height)));
       if (outputs_counted == 10 * height)
         update_new_first = update_new_first + 1;
+      sof_at_axi_edge = (last_sof_cycle - edge_cycle[axi_cycle % EDGE_LOG]) % 2 == 0;
+      sweep_hits[2 * int'(sof_at_axi_edge) + int'(outputs_counted == 10 * height)]++;
+      if (update_land_cycle == last_sof_cycle || update_land_cycle == last_sof_cycle + 1)
+        sweep_ties[update_land_cycle - last_sof_cycle]++;
       compare_mode = COMPARE_EXACT;
       axi_acquire();
       axi_write(A_GEOM_STATUS, 32'hF);
@@ -2068,10 +2109,13 @@ module dbf_tb;
         fail($sformatf("UPDATE written near an in_sof (offset %0d) was lost: GEOM_STATUS %08h on the next frame",
                        offset, data));
     end
-    $display("dbf_tb: UPDATE around in_sof: %0d trials, new size taken by the first frame in %0d",
-             19, update_new_first);
-    if (update_new_first == 0 || update_new_first == 19)
-      fail("the UPDATE sweep did not reach both sides of the in_sof");
+    $display("dbf_tb: UPDATE around in_sof: %0d trials, new size taken by the first frame in %0d, %0d landing at the in_sof edge, %0d at the load edge",
+             38, update_new_first, sweep_ties[0], sweep_ties[1]);
+    if (sweep_hits[0] == 0 || sweep_hits[1] == 0 || sweep_hits[2] == 0 || sweep_hits[3] == 0 ||
+        sweep_ties[0] == 0 || sweep_ties[1] == 0)
+      fail($sformatf("the UPDATE sweep missed a side of the in_sof: mid edge %0d %0d, AXI edge %0d %0d, ties %0d %0d",
+                     sweep_hits[0], sweep_hits[1], sweep_hits[2], sweep_hits[3], sweep_ties[0], sweep_ties[1]));
+    watch_on = 1'b1;
     latency_off = 1'b0;
   endtask
 
@@ -2087,6 +2131,12 @@ module dbf_tb;
   localparam int SIDE_AXI_RESET  = 4;
   localparam int SIDE_READS_MAX  = 6;
   localparam int TRIAL_LEAD      = 6;
+
+  // An idle core that takes the in_sof at a mid edge n loads at the AXI edge n+1, which the AXI edge
+  // n+3 sees. Taken at an AXI edge n, it loads at the mid edge n+1, which n+2 sees. An in_sof presented
+  // after AXI edge E is taken at E+1 for parity 0 and E+2 for parity 1, so both are seen two AXI edges
+  // after E.
+  localparam int ACK_AFTER_SOF   = 2;
   localparam int RESET_HOLD      = 6;
 
   int          side_request;
@@ -2098,7 +2148,7 @@ module dbf_tb;
   int          side_count;
   int          side_read_edge  [0:SIDE_READS_MAX-1];
   logic [31:0] side_read_value [0:SIDE_READS_MAX-1];
-  int          ack_edges [0:1] = '{-1, -1};
+  bit          ack_checked [0:1] = '{1'b0, 1'b0};
   int          trial_ack;
   int          trial_ack_cycle;
 
@@ -2218,21 +2268,22 @@ module dbf_tb;
       fail($sformatf("%0s: irq rose %0d and fell %0d times, expected no change", what, irq_rises, irq_falls));
   endtask
 
-  // One trial: the stimulus that the caller built, with its in_sof after edge A - ack_edges, one core
-  // cycle later for parity 1, and a side access at A + offset (core cycles for a core reset). With no
-  // calibration for the parity yet, the trial calibrates it and has no side access.
+  // One trial: the stimulus that the caller built, with its in_sof after edge A - ACK_AFTER_SOF, one
+  // core cycle later for parity 1, and a side access at A + offset (core cycles for a core reset). The
+  // first trial of each parity that has a load and no side access checks that irq rises at A.
   task automatic ack_trial(input int kind, input int offset, input int parity);
     int sof_edge;
     bit cut;
+    bit loads;
+    loads = update_pending || (reload_request && !regs_dirty);
     axi_align();
     sof_edge = axi_cycle + TRIAL_LEAD;
-    trial_ack = sof_edge + ack_edges[parity];
-    trial_ack_cycle = edge_cycle[axi_cycle % EDGE_LOG] + 2 * (TRIAL_LEAD + ack_edges[parity]);
+    trial_ack = sof_edge + ACK_AFTER_SOF;
+    trial_ack_cycle = edge_cycle[axi_cycle % EDGE_LOG] + 2 * (TRIAL_LEAD + ACK_AFTER_SOF);
     side_edge = trial_ack + offset;
     side_cycle = trial_ack_cycle + offset;
     irq_watch_start();
-    if (ack_edges[parity] >= 0)
-      side_request = kind;
+    side_request = kind;
     axi_wait_edge(sof_edge);
     if (parity) begin
       @(posedge core_clk);
@@ -2246,18 +2297,16 @@ module dbf_tb;
       wait_outputs();
     idle_cycles(40);
     wait (side_request == 0);
-    if (ack_edges[parity] < 0) begin
-      if (irq_rises != 1 || irq_rise_edge <= sof_edge)
-        fail($sformatf("calibration: irq rose %0d times, last at edge %0d, in_sof after edge %0d", irq_rises,
-                       irq_rise_edge, sof_edge));
-      ack_edges[parity] = irq_rise_edge - sof_edge;
-      trial_ack = irq_rise_edge;
-      if (edge_cycle[trial_ack % EDGE_LOG] != trial_ack_cycle + 2 * (ack_edges[parity] + 1))
-        fail($sformatf("calibration: acknowledge edge at core cycle %0d, the bench counted %0d",
-                       edge_cycle[trial_ack % EDGE_LOG], trial_ack_cycle + 2 * (ack_edges[parity] + 1)));
-      trial_ack_cycle = edge_cycle[trial_ack % EDGE_LOG];
+    if (kind == SIDE_NONE && loads && !ack_checked[parity]) begin
+      ack_checked[parity] = 1'b1;
+      if (irq_rises != 1 || irq_rise_edge != trial_ack)
+        fail($sformatf("acknowledge, parity %0d: irq rose %0d times, last at edge %0d, expected once at edge %0d, %0d after the in_sof edge",
+                       parity, irq_rises, irq_rise_edge, trial_ack, ACK_AFTER_SOF));
+      if (edge_cycle[trial_ack % EDGE_LOG] != trial_ack_cycle)
+        fail($sformatf("acknowledge edge at core cycle %0d, the bench counted %0d", edge_cycle[trial_ack % EDGE_LOG],
+                       trial_ack_cycle));
       $display("dbf_tb: load acknowledge seen %0d axi_clk edges after the in_sof edge, parity %0d",
-               ack_edges[parity], parity);
+               irq_rise_edge - sof_edge, parity);
     end
   endtask
 
@@ -2281,6 +2330,7 @@ module dbf_tb;
     logic [31:0] data;
     bit expected;
     bit loaded;
+    bit should_load;
     int hits [0:3];
     int pairs;
     int new_pairs;
@@ -2309,10 +2359,13 @@ module dbf_tb;
     landed_write(A_IRQ_STATUS, UPDATE_DONE, 4'b0001, -1, "W1C of UPDATE_DONE");
     expect_read(A_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after the W1C of UPDATE_DONE");
 
-    // Where the acknowledge lands
-    arm_load();
-    bench_frame(16, 8, -1, -1, 0);
-    ack_trial(SIDE_NONE, 0, 0);
+    // Where the acknowledge lands, at both parities
+    for (int parity = 0; parity < 2; parity++) begin
+      arm_load();
+      bench_frame(16, 8, -1, -1, 0);
+      ack_trial(SIDE_NONE, 0, parity);
+      expect_ack(1'b1, $sformatf("acknowledge at parity %0d", parity));
+    end
 
     // The pending flag clears and UPDATE_DONE is set at the acknowledge edge, with irq
     for (int i = 0; i < 4; i++)
@@ -2381,56 +2434,61 @@ module dbf_tb;
     end
     axi_write(A_IRQ_ENABLE, UPDATE_DONE);
 
-    // A shadowed write before, after and at the load, then a frame with no write. The trial frame has
-    // the pending geometry, 20x8 or 16x8, whichever the core does not run, and the write asks for 24x8.
-    // The core takes either the pending values, with UPDATE_DONE, or keeps its own, without.
+    // A shadowed write before, after and at the load, then a frame with no write, at both parities. The
+    // trial frame has the pending geometry, 20x8 or 16x8, whichever the core does not run, and the write
+    // asks for 24x8. The core loads at the AXI edge A - 1 for parity 0 and at the mid edge after it for
+    // parity 1. A write that lands at that AXI edge comes with the load at parity 0, which then takes the
+    // values from before it, and before the load at parity 1, which it cancels.
     latency_off = 1'b1;
     pairs = 8;
     outcomes = '{0, 0};
     side_address = A_FRAME_SIZE;
     side_data = 32'h0008_0018;
-    foreach (shadow_offsets[step]) begin
-      offset = shadow_offsets[step];
-      new_pairs = (offset == 2) ? pairs : 18 - pairs;
-      if (offset < 2) begin
-        axi_write(A_FRAME_SIZE, {16'h0008, 16'(2 * new_pairs)});
-        arm_load();
-      end else begin
-        axi_write(A_IRQ_STATUS, 32'h3F);
-        axi_write(A_GEOM_STATUS, 32'hF);
-      end
-      bench_frame(2 * new_pairs, 8, -1, -1, 0);
-      compare_mode = COMPARE_COUNT;
-      outputs_counted = 0;
-      ack_trial(offset < 2 ? SIDE_WRITE : SIDE_NONE, offset, 0);
-      compare_mode = COMPARE_EXACT;
-      axi_read(A_GEOM_STATUS, data);
-      loaded = outputs_counted == 8 * new_pairs && data == 32'h0;
-      if (!loaded && !(outputs_counted == 8 * pairs && data != 32'h0))
-        fail($sformatf("shadowed write at load %0d: %0d output pairs, GEOM_STATUS %08h, expected %0d or %0d",
-                       offset, outputs_counted, data, 8 * new_pairs, 8 * pairs));
+    for (int parity = 0; parity < 2; parity++) begin
+      foreach (shadow_offsets[step]) begin
+        offset = shadow_offsets[step];
+        new_pairs = (offset == 2) ? pairs : 18 - pairs;
+        if (offset < 2) begin
+          axi_write(A_FRAME_SIZE, {16'h0008, 16'(2 * new_pairs)});
+          arm_load();
+        end else begin
+          axi_write(A_IRQ_STATUS, 32'h3F);
+          axi_write(A_GEOM_STATUS, 32'hF);
+        end
+        bench_frame(2 * new_pairs, 8, -1, -1, 0);
+        compare_mode = COMPARE_COUNT;
+        outputs_counted = 0;
+        ack_trial(offset < 2 ? SIDE_WRITE : SIDE_NONE, offset, parity);
+        compare_mode = COMPARE_EXACT;
+        axi_read(A_GEOM_STATUS, data);
+        loaded = outputs_counted == 8 * new_pairs && data == 32'h0;
+        if (!loaded && !(outputs_counted == 8 * pairs && data != 32'h0))
+          fail($sformatf("shadowed write at load %0d, parity %0d: %0d output pairs, GEOM_STATUS %08h, expected %0d or %0d",
+                         offset, parity, outputs_counted, data, 8 * new_pairs, 8 * pairs));
 
-      // The last trial is the frame after the write at the load, which must keep the set incomplete
-      if (offset == 2) begin
-        if (!loaded)
-          fail("the frame after a shadowed write at the load lost the settings that the load took");
-        expect_ack(1'b0, "frame after a shadowed write at the load");
-        expect_read(A_IRQ_STATUS, UPDATE_DONE, 32'h0, "UPDATE_DONE on the frame after a shadowed write at the load");
-        continue;
+        // The last trial is the frame after the write at the load, which must keep the set incomplete
+        if (offset == 2) begin
+          if (!loaded)
+            fail("the frame after a shadowed write at the load lost the settings that the load took");
+          expect_ack(1'b0, "frame after a shadowed write at the load");
+          expect_read(A_IRQ_STATUS, UPDATE_DONE, 32'h0, "UPDATE_DONE on the frame after a shadowed write at the load");
+          continue;
+        end
+        should_load = offset >= (parity ? 0 : -1);
+        if (should_load && !loaded)
+          fail($sformatf("shadowed write at load %0d, parity %0d cancelled the load", offset, parity));
+        if (!should_load && loaded)
+          fail($sformatf("shadowed write at load %0d, parity %0d did not cancel the load", offset, parity));
+        outcomes[int'(loaded)]++;
+        expect_ack(should_load, $sformatf("shadowed write at load %0d, parity %0d", offset, parity));
+        expect_read(A_IRQ_STATUS, UPDATE_DONE, should_load ? UPDATE_DONE : 32'h0,
+                    $sformatf("UPDATE_DONE, shadowed write at load %0d, parity %0d", offset, parity));
+        expect_read(A_UPDATE, 32'hFFFF_FFFF, 32'h0, $sformatf("UPDATE, shadowed write at load %0d", offset));
+        expect_read(A_FRAME_SIZE, 32'hFFFF_FFFF, side_data, $sformatf("FRAME_SIZE, shadowed write at load %0d",
+                                                                       offset));
+        if (loaded)
+          pairs = new_pairs;
       end
-      if (offset >= 0 && !loaded)
-        fail($sformatf("shadowed write at load %0d cancelled the load", offset));
-      if (offset <= -2 && loaded)
-        fail($sformatf("shadowed write at load %0d did not cancel the load", offset));
-      outcomes[int'(loaded)]++;
-      expect_ack(loaded, $sformatf("shadowed write at load %0d", offset));
-      expect_read(A_IRQ_STATUS, UPDATE_DONE, loaded ? UPDATE_DONE : 32'h0,
-                  $sformatf("UPDATE_DONE, shadowed write at load %0d", offset));
-      expect_read(A_UPDATE, 32'hFFFF_FFFF, 32'h0, $sformatf("UPDATE, shadowed write at load %0d", offset));
-      expect_read(A_FRAME_SIZE, 32'hFFFF_FFFF, side_data, $sformatf("FRAME_SIZE, shadowed write at load %0d",
-                                                                     offset));
-      if (loaded)
-        pairs = new_pairs;
     end
     $display("dbf_tb: shadowed write around the load: %0d cancelled, %0d loaded", outcomes[0], outcomes[1]);
     latency_off = 1'b0;
@@ -2444,15 +2502,11 @@ module dbf_tb;
     axi_release();
   endtask
 
-  // A core reset alone around the acknowledge edge, in both phases of the in_sof against axi_clk, so
-  // that in one of them a reset falls between the core's load and the edge that would see it. The
-  // reset must come after the core took the in_sof, or the in_sof waits for the reset to end. One
-  // before the acknowledge edge leaves UPDATE_DONE clear and the load pending, one after it finds them
-  // set and cleared, and the reload after the reset sets UPDATE_DONE.
-  //
-  // A reset at the acknowledge edge itself may go either way. The register file's clock is a flop
-  // output, so in simulation its flops take the core's values of after the same edge, and they see
-  // the acknowledge that the reset has just cleared.
+  // A core reset alone around the acknowledge edge A, in both phases of the in_sof against axi_clk.
+  // The reset must come after the core took the in_sof, or the in_sof waits for the reset to end. The
+  // acknowledge is taken when the first core edge that samples the reset low is A or later, and dropped
+  // when it comes before A: UPDATE_DONE then stays clear and the load pending, and the reload after the
+  // reset sets UPDATE_DONE.
   task automatic core_reset_update_tests();
     int outcomes [0:1];
     int first;
@@ -2471,21 +2525,18 @@ module dbf_tb;
     end
     outcomes = '{0, 0};
     for (int parity = 0; parity < 2; parity++) begin
-      first = 2 + parity - 2 * ack_edges[parity];
-      for (int offset = (first > -1 ? first : -1); offset <= 1; offset++) begin
+      first = 2 + parity - 2 * ACK_AFTER_SOF;
+      for (int offset = first; offset <= 1; offset++) begin
         arm_load();
         bench_frame(16, 8, -1, -1, 0);
         stim_count = 3;
         exp_count = 0;
         ack_trial(SIDE_CORE_RESET, offset, parity);
-        seen = irq_rises != 0;
-        if (offset != 0)
-          expect_ack(offset > 0, $sformatf("core reset at acknowledge %0d, parity %0d", offset, parity));
-        else
-          expect_ack(seen, $sformatf("core reset at the acknowledge edge, parity %0d", parity));
+        seen = offset >= 0;
+        expect_ack(seen, $sformatf("core reset at acknowledge %0d, parity %0d", offset, parity));
         if (side_read_value[0] !== {31'd0, !seen} || side_read_value[1][5] !== seen)
-          fail($sformatf("core reset at acknowledge %0d, parity %0d: irq rise %b, in reset UPDATE %08h IRQ_STATUS %08h",
-                         offset, parity, seen, side_read_value[0], side_read_value[1]));
+          fail($sformatf("core reset at acknowledge %0d, parity %0d: in reset UPDATE %08h IRQ_STATUS %08h, expected the acknowledge %0s",
+                         offset, parity, side_read_value[0], side_read_value[1], seen ? "taken" : "dropped"));
         outcomes[int'(seen)]++;
 
         // The reload after the reset
@@ -2509,17 +2560,24 @@ module dbf_tb;
   // sets UPDATE_DONE only if the first edge after the reset sees it. The frame must run on the
   // defaults: its first rows match the model's, and no row of 3840 pixels is short or long. Nine rows
   // without FRAME_DONE or EXTRA_LINES, then an in_sof that finds the frame open, show a height above
-  // the 8 from before. A core reset ends the frame, which would otherwise fill 2160 rows.
-  task automatic axi_reset_load_trial(input int offset, input int parity, input bit seen);
+  // the 8 from before. A core reset ends the frame, which would otherwise fill 2160 rows. Without
+  // full_rows the trial sends three rows and compares the first output row.
+  //
+  // The acknowledge edge A sets UPDATE_DONE only when it is not in the reset. That is the case when
+  // the core loaded at the reset's last AXI edge (parity 0) or at the mid edge after it (parity 1),
+  // where A is the first AXI edge after the reset.
+  task automatic axi_reset_load_trial(input int offset, input int parity, input bit full_rows);
     string what;
     bit ok;
     bit cut;
     int pairs_sent;
     int expected;
+    bit seen;
     logic [31:0] data;
     logic [75:0] entry;
 
     what = $sformatf("in_sof in an AXI reset from acknowledge %0d, parity %0d", offset, parity);
+    seen = offset <= -RESET_HOLD;
     axi_acquire();
     wait_quiet();
     axi_release();
@@ -2552,8 +2610,8 @@ module dbf_tb;
 
     // The first three pairs of the picture, its in_sof in the reset
     void'(load_set("defaults"));
-    pairs_sent = stim_count;
-    expected = exp_count;
+    pairs_sent = full_rows ? stim_count : 3 * 1920;
+    expected = full_rows ? exp_count : 1920;
     stim_count = 3;
     exp_count = 0;
     compare_mode = COMPARE_EXACT;
@@ -2590,18 +2648,20 @@ module dbf_tb;
     wait_outputs();
     idle_cycles(40);
     axi_acquire();
-    expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": rows of 3840 pixels past the eighth"});
+    expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": rows of 3840 pixels"});
     expect_read(A_IRQ_STATUS, 32'hFFFF_FFFF, seen ? UPDATE_DONE : 32'h0, {what, ": IRQ_STATUS after the rows"});
     axi_release();
 
     // The next in_sof comes early for a frame of more than nine rows
-    compare_mode = COMPARE_COUNT;
-    send_pair(1'b1, 1'b0, stim_mem[1][39:0], ok);
-    input_idle();
-    idle_cycles(40);
-    axi_acquire();
-    expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h4, {what, ": EARLY_SOF after nine rows"});
-    axi_release();
+    if (full_rows) begin
+      compare_mode = COMPARE_COUNT;
+      send_pair(1'b1, 1'b0, stim_mem[1][39:0], ok);
+      input_idle();
+      idle_cycles(40);
+      axi_acquire();
+      expect_read(A_GEOM_STATUS, 32'hFFFF_FFFF, 32'h4, {what, ": EARLY_SOF after nine rows"});
+      axi_release();
+    end
     core_reset_pulse(1'b0);
     compare_mode = COMPARE_EXACT;
   endtask
@@ -2649,12 +2709,13 @@ module dbf_tb;
     axi_release();
     core_reset_pulse(1'b0);
 
-    // An in_sof inside the reset, in both phases, then in each phase an in_sof in the reset's last
-    // axi_clk cycle, so that the core loads in its last core cycle or in the one before
-    axi_reset_load_trial(-3, 0, 1'b0);
-    axi_reset_load_trial(-3, 1, 1'b0);
-    axi_reset_load_trial(2 - RESET_HOLD - ack_edges[0], 0, 1'b0);
-    axi_reset_load_trial(2 - RESET_HOLD - ack_edges[1], 1, 1'b1);
+    // An in_sof inside the reset, in both phases, then in each phase the two in_sofs whose acknowledge
+    // falls on the reset's last edge and on the first edge after it
+    for (int parity = 0; parity < 2; parity++) begin
+      axi_reset_load_trial(-3, parity, 1'b1);
+      axi_reset_load_trial(1 - RESET_HOLD, parity, 1'b0);
+      axi_reset_load_trial(-RESET_HOLD, parity, 1'b0);
+    end
 
     axi_acquire();
     axi_write(A_IRQ_ENABLE, UPDATE_DONE);
