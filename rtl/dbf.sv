@@ -216,8 +216,11 @@ module dbf
   );
 
   // The registers that axi_clk reads from the core hold at every core edge that raises axi_clk.
+  // Simulation checks: the formal front end takes no implication
+`ifndef SYNTHESIS
   a_crossing_stable : assert property (@(posedge core_clk) disable iff (test_mode)
     $rose(axi_clk) |-> $stable({events_held, load_done_held, status_word}));
+`endif
 
   // Pixel path
   dbf_input u_input (

@@ -40,7 +40,10 @@ module dbf_clock_div (
   assign axi_high = twin;
 
   // twin equals q from the first release of core_rst_n on
+  // Simulation checks: the formal front end takes no implication
+`ifndef SYNTHESIS
   a_twin_set  : assert property (@(posedge core_clk) (core_rst_n && !reset_sample) |=> (twin == q));
   a_twin_kept : assert property (@(posedge core_clk) (twin == q) |=> (twin == q));
+`endif
 
 endmodule

@@ -133,12 +133,15 @@ module dbf_grid (
   end
 
   // The engine reads the same settings from the cycle before start to its end.
+  // Simulation checks: the formal front end takes no implication
+`ifndef SYNTHESIS
   a_search_settings_held : assert property (@(posedge clk) disable iff (!rst_n)
     (start || busy) |-> $stable({search_settings.width, search_settings.height,
                                  search_settings.search_min, search_settings.search_max,
                                  search_settings.harmonic_margin, search_settings.hyst_margin,
                                  search_settings.strength_ratio, search_settings.lock_count,
                                  search_settings.unlock_count}));
+`endif
 
   // histogram control
   assign frame_target  = (held.search_frames == 4'd0) ? 4'd1 : held.search_frames;
@@ -212,9 +215,11 @@ module dbf_grid (
 
   // Every in_sof that meets a running search aborts it, in its start cycle too, and none
   // taken after a searched frame's last pair lets its search start
+`ifndef SYNTHESIS
   a_abort_taken : assert property (@(posedge clk) disable iff (!rst_n) abort |=> aborted);
   a_no_late_start : assert property (@(posedge clk) disable iff (!rst_n)
     (state == ACCUM && (next_loaded || frame_load)) |=> !start);
+`endif
 
   // detector and histograms
   dbf_detector u_detector (

@@ -7,6 +7,9 @@ module dbf_search_settings_props
   input logic        frame_load,
   input settings_t   settings,
   input settings_t   search_settings,
+  input settings_t   live_settings,
+  input logic [11:0] held_width,
+  input logic [11:0] held_height,
   input logic [11:0] search_width,
   input logic [11:0] search_height,
   input logic [2:0]  grid_state,
@@ -16,6 +19,7 @@ module dbf_search_settings_props
   input logic        aborted
 );
 
+  localparam logic [2:0] ACCUM  = 3'd3;
   localparam logic [2:0] SEARCH = 3'd4;
 
   logic started = 1'b0;
@@ -41,9 +45,20 @@ module dbf_search_settings_props
       assert (search_settings == settings);
       assert (search_width == settings.width && search_height == settings.height);
 
-      // Clamped frame size
-      assert (search_width >= 12'd16 && search_width <= 12'(MAX_WIDTH));
-      assert (search_height >= 12'd8 && search_height <= 12'(MAX_HEIGHT));
+      // The core's settings are clamped, and so is the grid's copy of a frame being searched
+      assert (live_settings.width >= 12'd16 && live_settings.width <= 12'(MAX_WIDTH));
+      assert (live_settings.height >= 12'd8 && live_settings.height <= 12'(MAX_HEIGHT));
+      if (grid_state == ACCUM || grid_state == SEARCH) begin
+        assert (held_width >= 12'd16 && held_width <= 12'(MAX_WIDTH));
+        assert (held_height >= 12'd8 && held_height <= 12'(MAX_HEIGHT));
+      end
+
+      // Clamped frame size while the engine reads it. Outside a search the grid's copy can hold
+      // one cycle of its value from before a reset.
+      if (start || busy) begin
+        assert (search_width >= 12'd16 && search_width <= 12'(MAX_WIDTH));
+        assert (search_height >= 12'd8 && search_height <= 12'(MAX_HEIGHT));
+      end
 
       // A busy engine belongs to a search that the next frame_load aborts
       if (busy)
@@ -64,7 +79,10 @@ bind dbf dbf_search_settings_props u_search_settings_props (
   .clk             (core_clk),
   .rst_n           (core_rst_n),
   .frame_load      (frame_load),
-  .settings        (settings),
+  .settings        (u_grid.search_settings),
+  .live_settings   (settings),
+  .held_width      (u_grid.held.width),
+  .held_height     (u_grid.held.height),
   .search_settings (u_grid.u_search.settings),
   .search_width    (u_grid.u_search.width),
   .search_height   (u_grid.u_search.height),
