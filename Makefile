@@ -538,16 +538,20 @@ handoff-renew:
 # Formal proofs that the equivalent mutants change no output, one .sby file a proof
 FORMAL     := build/formal
 FORMAL_SBY := $(wildcard tb/formal/*.sby)
+PROOF_JOBS ?= 4
 
 .PHONY: proofs proofs-broken
 proofs:
 	@mkdir -p $(FORMAL)
 	@test -n "$(FORMAL_SBY)" || { echo "proofs: no .sby file in tb/formal"; exit 1; }
+	@rm -rf $(addprefix $(FORMAL)/,$(notdir $(FORMAL_SBY:.sby=)))
+	@# The proofs run side by side, one solver each. A proof passes only on a status of PASS.
+	@printf '%s\n' $(FORMAL_SBY) | xargs -P $(PROOF_JOBS) -I {} sh -c \
+	  'name=$$(basename {} .sby); sby -f -d $(FORMAL)/$$name {} > $(FORMAL)/$$name.log 2>&1 || true'
 	@failed=0; \
 	for file in $(FORMAL_SBY); do \
 	  name=$$(basename $$file .sby); \
-	  if sby -f -d $(FORMAL)/$$name $$file > $(FORMAL)/$$name.log 2>&1 \
-	     && grep -q '^PASS' $(FORMAL)/$$name/status; then \
+	  if grep -q '^PASS' $(FORMAL)/$$name/status 2> /dev/null; then \
 	    grep -h 'DONE' $(FORMAL)/$$name.log; \
 	  else \
 	    echo "proofs: $$name did not pass"; tail -8 $(FORMAL)/$$name.log; failed=1; \
