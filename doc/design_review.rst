@@ -201,3 +201,83 @@ acknowledge is high; the reload after each reset and after a cancelled load; the
 reach no scan input, scan enable or clock pin, and their known value after reset; their clock, a rising-edge leaf of
 the axi_clk tree that carries core_clk in test mode; and each of the 19 gates against the patched RTL, with the seven
 named nets and the nets found by query. Hold of the new paths is left to sign-off, since the ECO adds no hold cells.
+
+Release 1.3: clock crossings and the lock rule
+----------------------------------------------
+
+Release 1.3 changes the microarchitecture in two places: every core_clk register that an axi_clk register reads is
+now written only at core edges where axi_clk falls, and the lock rule loses the score test of its smaller-pitch
+clause. The change was reviewed by reading the requirements, the interface document and the planned RTL, and by
+working concrete cases through them in simulation with directed benches: each crossing at both axi_clk phases, each
+reset alone in mid-traffic, an access in the first cycle after each reset, and the lock rule at the pitch limits.
+The first trial layout of the change and the proofs of the lock rule added C5 and C2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Two frames back to back, with FRAME_SIZE and UPDATE written during the first: the second frame's load came
+       in the cycle in which the first frame's last scores were written, so nothing aborted, and the engine
+       searched the first frame's histograms with the second frame's size (16x8 for a 64x32 frame) and range, and
+       set SEARCH_DONE.
+     - serious
+     - The grid holds the search settings of the last accumulated frame, and an in_sof taken after a searched
+       frame's last pair aborts its search in every cycle up to its end (specification, sections Histograms and
+       Search time).
+     - lock run (back-to-back frames at several spacings, then a frame searched with its own settings); assertions
+       ``a_search_settings_held`` and ``a_no_late_start`` in ``dbf_grid``
+   * - C2
+     - An in_sof in the cycle in which the search starts: the grid was already in SEARCH but the engine not yet
+       busy, so the abort was dropped, the search ran to SEARCH_DONE and the lock moved (a grid-level bench locked
+       pitch 160, the next frame's range, where the frame gave 48).
+     - moderate
+     - The engine takes an abort in its start cycle.
+     - assertion ``a_abort_taken``, which fires on the previous RTL in that bench; lock run
+   * - C3
+     - A reset whose first edge meets a transfer: the pixel pair or AXI write presented with the ready high at that
+       edge completes its handshake and is dropped (the write gets no response), while the interface document said
+       that no port takes a transfer while the logic behind it is in reset.
+     - moderate
+     - The interface document defines the reset from the first edge that samples it low (r, R), states what
+       happens to a transfer there, and why the readies are not gated by the reset input: a path from
+       s_axi_aresetn to the AXI readies would have to fit 753 ps in and 753 ps out into an 1882 ps cycle.
+     - core_reset and axi_reset runs (first-edge tests)
+   * - C4
+     - An in_sof taken just before the AXI reset's first edge R: the core loads at R with the registers as they
+       were before the reset, and the acknowledge is dropped, where the document said that an in_sof during the
+       AXI reset loads the defaults.
+     - minor
+     - The document names R: a load at R or earlier reads the registers from before R and sets nothing, the load
+       of the defaults stays pending, and a load after R takes the defaults.
+     - axi_reset run (loads at R-2 to R+2, both phases)
+   * - C5
+     - The crossing registers first took their enable from the divider flop, which the layout clocks from the root
+       of the tree ahead of the core's flops: the trial layout missed hold by 97 ps at global routing after 2,236
+       hold buffers.
+     - serious
+     - A twin of the divider flop on the core tree gives the phase, held equal to the divider by assertions.
+     - assertions ``a_twin_set`` and ``a_twin_kept`` (a twin started at 1 fires them); layout and sign-off of
+       run 10
+   * - C6
+     - The harmonic clause of the lock rule was shown redundant only under stated bounds (run 08), and mutant 99
+       survived on it. No case was found in which it decides, at the pitch limits, with the lock outside the
+       range, with HARMONIC_MARGIN 0 and 15, at ties and with settings changed around a search.
+     - minor
+     - The clause and its register are removed. Proofs without bounds show that the winner rule gives the
+       inequality for every strong smaller-pitch winner, with the settings' stillness, the frame clamps and the
+       window range proven too.
+     - ``make proofs`` (``grid_harmonic``, ``grid_harmonic_row``, ``grid_harmonic_product``,
+       ``search_settings``); planted fault ``grid_harmonic_without_margin``
+
+The cases that showed no fault: every event, the geometry events among them, the load acknowledge and the UPDATE
+clear at both axi_clk phases, checked edge by edge against the interface document's table over 15,923 AXI edges; a
+core reset at a pending acknowledge and one to three cycles after it, in both phases and for resets of one and two
+cycles; status reads, whose RVALID at A+2 returns the fields as they stood after A; the stretched low phase at the
+release of core_rst_n; an AXI reset released with a load at T0-2 or T0-1; an access in the first axi_clk cycle
+after each reset; and an aborted search, which is flushed before it commits.
