@@ -458,12 +458,10 @@ Read past the end of the output FIFO
 The output FIFO keeps 23 entries behind its output register (``store`` in ``dbf_output``) and names
 them with five-bit pointers, so synthesis warns that the read ``store[read_ptr]`` could pass entry 22.
 Simulation would give x there and the netlist any value. The read never gets there, because reset
-clears both pointers and each wraps from 22 to 0. ``make eco-proofs`` proves this by k-induction on
-the output FIFO alone, with every input free after a first cycle in reset. The proof
-(``tb/formal/output_fifo.sby``) is added to the patched copy by ``eco/formal.patch``, because
-``tb/`` stays as release 1.1 has it, and the copy's ``dbf_output`` is release 1.1's. It passes in
-about a second. The planted fault ``output_fifo_late_wrap`` of the release 1.2 sign-off configuration
-makes the read pointer wrap one entry late, and the base case then finds it at 23 after 26 steps. The equivalence check takes the x
+clears both pointers and each wraps from 22 to 0. ``make proofs`` proves this by k-induction on
+the output FIFO alone, with every input free after a first cycle in reset
+(``tb/formal/output_fifo.sby``). It passes in about a second. The planted fault
+``output_fifo_late_wrap`` of the sign-off configuration makes the read pointer wrap one entry late, and the base case then finds it at 23 after 26 steps. The equivalence check takes the x
 values of its reference as free (Tools, section Equivalence), and this read is one of their sources.
 
 Divided clock and the registers of the same edge
@@ -601,6 +599,5 @@ layout scripts and the flow settings) beside the sum of each large view. ``make 
 built sums with the committed ones. It fails if a view differs while the inputs are the same, and it
 reports the committed sums as stale when the inputs have changed. After a legitimate change of the
 layout, check the new views and run ``make handoff-renew``, which copies the built views and their sums
-into ``handoff/`` (``make eco-handoff-renew`` for release 1.2). The sign-off command then holds every
-committed view to the built one (``[[rebuilt]]`` in ``signoff/dbf_rev2.toml``, and in ``signoff/dbf.toml``
-for release 1.1's views in ``handoff/release-1.1``).
+into ``handoff/``. The sign-off command then holds every committed view to the built one
+(``[[rebuilt]]`` in ``signoff/dbf.toml``).
