@@ -219,9 +219,11 @@ class Stimulus:
 
 
 class Phase:
-    def __init__(self, stimulus, regs=(), checks=(), core_reset=False, axi_reset=False, cut=None, note=""):
+    def __init__(self, stimulus, regs=(), checks=(), core_reset=False, axi_reset=False, cut=None, note="",
+                 regs_at=0):
         self.stimulus = stimulus
         self.regs = list(regs)
+        self.regs_at = regs_at
         self.checks = list(checks)
         self.core_reset = core_reset
         self.axi_reset = axi_reset
@@ -275,10 +277,24 @@ class Case:
         if phase.axi_reset:
             model.axi_reset()
         model.begin_phase()
+        entries = phase.stimulus.finish()
+
+        # Registers written after regs_at transfers land while the stimulus runs on
+        if phase.regs_at:
+            if phase.cut is not None or phase.stimulus.transfers <= phase.regs_at:
+                raise ValueError(f"{self.name}: registers written beyond the phase's transfers")
+            fed = 0
+            for split, entry in enumerate(entries):
+                if fed == phase.regs_at:
+                    break
+                fed += not entry[1]
+            feed(model, entries[:split])
+            entries_after = entries[split:]
+        else:
+            entries_after = entries
         for address, data in phase.regs:
             model.axi_write(address, data)
 
-        entries = phase.stimulus.finish()
         if phase.cut is not None:
             reference = model.copy()
             feed(reference, entries)
@@ -288,7 +304,7 @@ class Case:
             model.take_outputs()
             checks = []
         else:
-            feed(model, entries)
+            feed(model, entries_after)
             if model.frame_open():
                 raise ValueError(f"{self.name}: phase {len(self.phases)} ends inside a frame")
             if model.search_pending:
@@ -967,28 +983,59 @@ FRAME4K_GRIDS = ((77, 45), (75, 30))
 
 
 def case_back_to_back():
-    first, second = (64, 32), (16, 8)
+    first, second, third = (64, 32), (16, 8), (80, 40)
     grid_col, grid_row = (64, 24), (64, 8)
+    pair_col, pair_row = (88, 40), (72, 16)
+    third_col, third_row = (56, 12), (80, 36)
+    first_regs = [(dbf.FRAME_SIZE, frame_size(*first)), (dbf.SEARCH_RANGE, 48 | 96 << 16),
+                  (dbf.SEARCH_CTRL, search_ctrl(lock=1)), (dbf.IRQ_STATUS, 0x3F), (dbf.UPDATE, 1)]
     case = Case("back_to_back")
 
     # The first frame alone, searched with its own settings and locked at once
     stimulus = Stimulus()
     stimulus.frame(picture(*first, 7300, grid_col, grid_row))
     stimulus.wait(blanking(*first))
-    regs = [(dbf.FRAME_SIZE, frame_size(*first)), (dbf.SEARCH_RANGE, 48 | 80 << 16),
-            (dbf.SEARCH_CTRL, search_ctrl(lock=1)), (dbf.IRQ_STATUS, 0x3F), (dbf.UPDATE, 1)]
-    model = case.run(Phase(stimulus, regs, STATUS_CHECKS + IRQ_CHECK, note="first frame"))
+    model = case.run(Phase(stimulus, first_regs, STATUS_CHECKS + IRQ_CHECK, note="first frame"))
     if len(model.search_log) != 1:
         raise AssertionError("back_to_back: expected one search of the first frame")
-    expect_lock(model, grid_col, grid_row, model.settings, "back_to_back")
+    first_settings = model.settings
+    expect_lock(model, grid_col, grid_row, first_settings, "back_to_back")
 
-    # The second frame after a core reset, so with no grid, as it is when it starts ahead of that search.
-    # Its writes are the ones that the testbench makes during the first frame.
+    # Searched alone, the next frame of the first size would move the lock to its own grid
+    pair_frame = picture(*first, 7302, pair_col, pair_row)
+    probe = model.copy()
     stimulus = Stimulus()
+    stimulus.frame(pair_frame)
+    stimulus.wait(blanking(*first))
+    feed(probe, stimulus.finish())
+    expect_lock(probe, pair_col, pair_row, probe.settings, "back_to_back, pair frame alone")
+
+    # The pair: that frame, then the second frame inside its search. The second frame's settings are
+    # written half-way through the first of the pair, as the testbench does, and the search is aborted.
+    stimulus = Stimulus()
+    stimulus.frame(pair_frame)
+    stimulus.wait(sum(dbf.abort_window(first_settings)) // 2)
     stimulus.frame(picture(*second, 7301))
-    stimulus.wait(blanking(*second))
-    regs = [(dbf.FRAME_SIZE, frame_size(*second)), (dbf.SEARCH_RANGE, 120 | 121 << 16), (dbf.UPDATE, 1)]
-    case.run(Phase(stimulus, regs, core_reset=True, note="second frame"))
+    # Idle for the 256-cycle histogram clear that follows the abort
+    stimulus.wait(400)
+    regs = [(dbf.IRQ_STATUS, 0x3F), (dbf.FRAME_SIZE, frame_size(*second)), (dbf.SEARCH_RANGE, 120 | 121 << 16),
+            (dbf.UPDATE, 1)]
+    model = case.run(Phase(stimulus, regs, STATUS_CHECKS + IRQ_CHECK, regs_at=first[0] // 2 * first[1] // 2,
+                           note="pair, second frame inside the search"))
+    if len(model.search_log) != 1 or not model.irq_status & dbf.SEARCH_ABORT or model.irq_status & dbf.SEARCH_DONE:
+        raise AssertionError("back_to_back: expected the pair's search aborted")
+    expect_lock(model, grid_col, grid_row, first_settings, "back_to_back, after the abort")
+
+    # A third frame with its own settings, searched normally
+    stimulus = Stimulus()
+    stimulus.frame(picture(*third, 7303, third_col, third_row))
+    stimulus.wait(blanking(*third))
+    regs = [(dbf.IRQ_STATUS, 0x3F), (dbf.FRAME_SIZE, frame_size(*third)), (dbf.SEARCH_RANGE, 48 | 96 << 16),
+            (dbf.UPDATE, 1)]
+    model = case.run(Phase(stimulus, regs, STATUS_CHECKS + IRQ_CHECK, note="third frame"))
+    if len(model.search_log) != 2 or not model.irq_status & dbf.SEARCH_DONE:
+        raise AssertionError("back_to_back: expected the third frame searched")
+    expect_lock(model, third_col, third_row, model.settings, "back_to_back, third frame")
     return case
 
 
