@@ -2982,24 +2982,21 @@ module dbf_tb;
                      events, status, col_grid, blocks_grid));
   endtask
 
-  // Back-to-back frames. The first frame of the back_to_back case is searched with its own settings
-  // while the second frame, whose settings are written during the first, has already started. The
-  // search must match the first frame searched alone: same lock, SEARCH_DONE without SEARCH_ABORT, and
-  // the same SEARCH_CYCLES.
+  // Back-to-back frames. Each trial searches the first frame of the back_to_back case alone, then
+  // sends a pair: a frame whose own search would move the lock, and the second frame with its
+  // settings written during the first. Whatever the spacing, the second in_sof aborts the pair's
+  // search, and a third frame with its own settings is then searched normally.
   localparam int SOF_SPACINGS = 3;
 
-  logic [63:0] second_stim   [$];
-  logic [41:0] second_expect [$];
-  logic [43:0] second_regs   [$];
-  int          first_last_pair_cycle;
-  int          second_sof_cycle;
+  int first_last_pair_cycle;
+  int second_sof_cycle;
 
-  // The second frame's settings, written once half of the first frame is in
+  // The second frame's settings, written once half of the pair's first frame is in
   task automatic second_settings(input int start, input int pairs);
     wait (in_transfers >= start + pairs / 2);
     axi_acquire();
-    foreach (second_regs[i])
-      axi_write(second_regs[i][43:32], second_regs[i][31:0]);
+    for (int i = 1; i <= regs_count; i++)
+      axi_write(regs_mem[i][43:32], regs_mem[i][31:0]);
     axi_release();
     wait (in_transfers >= start + pairs);
     first_last_pair_cycle = cycle;
@@ -3007,105 +3004,121 @@ module dbf_tb;
     second_sof_cycle = cycle;
   endtask
 
-  task automatic back_to_back_tests();
-    string saved_case;
-    string what;
-    bit ok;
-    bit cut;
-    int first_count;
-    int first_outputs;
+  // Wait for the end of any search, then read the phase's checks and SEARCH_CYCLES
+  task automatic back_to_back_checks(input string what, output logic [31:0] search_cycles);
     int start;
-    int reference;
     logic [31:0] status;
     logic [31:0] data;
     logic [75:0] entry;
 
+    start = cycle;
+    axi_acquire();
+    do begin
+      axi_read(A_LOCK_STATUS, status);
+      if (cycle - start > 20000) begin
+        fail($sformatf("%0s: search does not end", what));
+        break;
+      end
+    end while (status[2] !== 1'b0);
+    for (int i = 1; i <= check_count; i++) begin
+      entry = check_mem[i];
+      axi_read(entry[75:64], data);
+      if ((data & entry[63:32]) !== entry[31:0])
+        fail($sformatf("%0s: %03h reads %08h, (read & %08h) should be %08h as the model gives",
+                       what, entry[75:64], data, entry[63:32], entry[31:0]));
+    end
+    axi_read(A_SEARCH_CYCLES, search_cycles);
+    axi_release();
+    $display("dbf_tb: %0s: SEARCH_CYCLES %0d", what, search_cycles);
+  endtask
+
+  task automatic back_to_back_tests();
+    string saved_case;
+    string what;
+    bit cut;
+    int pair_count;
+    int second_index;
+    int spacing;
+    int start;
+    int reference;
+    logic [31:0] data;
+
     $display("dbf_tb: back-to-back frames");
     saved_case = case_name;
     case_name = "back_to_back";
-    ok = load_case() && phase_count == 2 && load_phase(1);
-    if (ok) begin
-      for (int i = 1; i <= stim_count; i++)
-        if (!stim_mem[i][42])
-          second_stim.push_back(stim_mem[i]);
-      for (int i = 1; i <= exp_count; i++)
-        second_expect.push_back(exp_mem[i]);
-      for (int i = 1; i <= regs_count; i++)
-        second_regs.push_back(regs_mem[i]);
-      ok = load_phase(0);
-    end
-    case_name = saved_case;
-    if (!ok) begin
+    if (!(load_case() && phase_count == 3 && load_phase(1))) begin
       fail("back_to_back case not loaded");
+      case_name = saved_case;
       return;
     end
 
-    // The search is awaited by polling, so the idle after the first frame is left out
-    first_count = stim_count;
-    while (first_count > 0 && stim_mem[first_count][42])
-      first_count = first_count - 1;
-    first_outputs = exp_count;
+    // The second frame starts at the pair's second in_sof, whose idle is the case's own spacing
+    second_index = 0;
+    pair_count = 0;
+    for (int i = 1; i <= stim_count && second_index == 0; i++)
+      if (!stim_mem[i][42]) begin
+        if (stim_mem[i][41] && pair_count > 0)
+          second_index = i;
+        else
+          pair_count = pair_count + 1;
+      end
+    if (second_index == 0) begin
+      fail("back_to_back: no second frame in the pair");
+      case_name = saved_case;
+      return;
+    end
 
-    // Trial -1 is the first frame alone, which gives the reference SEARCH_CYCLES
     reference = -1;
-    for (int spacing = -1; spacing < SOF_SPACINGS; spacing++) begin
-      what = spacing < 0 ? "first frame alone" :
-             $sformatf("back-to-back, second in_sof presented %0d cycles after the first frame", spacing);
+    for (int trial = 0; trial <= SOF_SPACINGS; trial++) begin
       both_resets();
+
+      // The first frame alone gives the lock before the pair and the reference SEARCH_CYCLES
+      void'(load_phase(0));
       write_regs();
       wait_after_reset();
-      stim_count = first_count;
-      exp_count = first_outputs;
-      if (spacing >= 0) begin
-        foreach (second_stim[i])
-          stim_mem[first_count + 1 + i] = second_stim[i];
-        stim_mem[first_count + 1][63:44] = 20'(spacing);
-        stim_count = first_count + second_stim.size();
-        foreach (second_expect[i])
-          exp_mem[first_outputs + 1 + i] = second_expect[i];
-        exp_count = first_outputs + second_expect.size();
-      end
+      while (stim_count > 0 && stim_mem[stim_count][42])
+        stim_count = stim_count - 1;
+      exp_index = 1;
+      compare_mode = COMPARE_EXACT;
+      send_stimulus(0, 1'b0, 1'b0, cut);
+      wait_outputs();
+      back_to_back_checks("first frame alone", data);
+      if (reference < 0)
+        reference = int'(data);
+      else if (int'(data) != reference)
+        fail($sformatf("first frame alone: SEARCH_CYCLES %0d, earlier %0d", data, reference));
+
+      // The pair, with the second in_sof presented 0, 1 or 2 cycles after the last pair, or inside the search
+      void'(load_phase(1));
+      spacing = trial < SOF_SPACINGS ? trial : int'(stim_mem[second_index][63:44]);
+      stim_mem[second_index][63:44] = 20'(spacing);
+      what = $sformatf("back-to-back, second in_sof presented %0d cycles after the first frame", spacing);
       exp_index = 1;
       compare_mode = COMPARE_EXACT;
       start = in_transfers;
       fork
         send_stimulus(0, 1'b0, 1'b0, cut);
-        if (spacing >= 0)
-          second_settings(start, first_count);
+        second_settings(start, pair_count);
       join
       wait_outputs();
-      if (spacing >= 0)
-        $display("dbf_tb: %0s: taken %0d cycles after the last pair", what,
-                 second_sof_cycle - first_last_pair_cycle);
+      $display("dbf_tb: %0s: taken %0d cycles after the last pair", what,
+               second_sof_cycle - first_last_pair_cycle);
+      back_to_back_checks(what, data);
+      if (int'(data) != reference)
+        fail($sformatf("%0s: SEARCH_CYCLES %0d, the last completed search gave %0d", what, data, reference));
 
-      // The search has started by now; wait for its end
-      start = cycle;
-      axi_acquire();
-      do begin
-        axi_read(A_LOCK_STATUS, status);
-        if (cycle - start > 20000) begin
-          fail($sformatf("%0s: search does not end", what));
-          break;
-        end
-      end while (status[2] !== 1'b0);
-      for (int i = 1; i <= check_count; i++) begin
-        entry = check_mem[i];
-        axi_read(entry[75:64], data);
-        if ((data & entry[63:32]) !== entry[31:0])
-          fail($sformatf("%0s: %03h reads %08h, (read & %08h) should be %08h as the model gives for the first frame",
-                         what, entry[75:64], data, entry[63:32], entry[31:0]));
-      end
-      axi_read(A_SEARCH_CYCLES, data);
-      axi_release();
-      $display("dbf_tb: %0s: SEARCH_CYCLES %0d", what, data);
-      if (spacing < 0)
-        reference = int'(data);
-      else if (int'(data) != reference)
-        fail($sformatf("%0s: SEARCH_CYCLES %0d, the first frame's settings give %0d", what, data, reference));
+      // A third frame with its own settings, searched normally
+      void'(load_phase(2));
+      write_regs();
+      while (stim_count > 0 && stim_mem[stim_count][42])
+        stim_count = stim_count - 1;
+      exp_index = 1;
+      compare_mode = COMPARE_EXACT;
+      send_stimulus(0, 1'b0, 1'b0, cut);
+      wait_outputs();
+      back_to_back_checks($sformatf("third frame after spacing %0d", spacing), data);
     end
-    second_stim.delete();
-    second_expect.delete();
-    second_regs.delete();
+    case_name = saved_case;
   endtask
 
   // First edge of a reset. The core reset lands on an input transfer, and the AXI reset on a write or
