@@ -2987,6 +2987,7 @@ module dbf_tb;
   // settings written during the first. Whatever the spacing, the second in_sof aborts the pair's
   // search, and a third frame with its own settings is then searched normally.
   localparam int SOF_SPACINGS = 3;
+  localparam int CLEAR_WAIT = 300;
 
   int first_last_pair_cycle;
   int second_sof_cycle;
@@ -3087,6 +3088,11 @@ module dbf_tb;
         reference = int'(data);
       else if (int'(data) != reference)
         fail($sformatf("first frame alone: SEARCH_CYCLES %0d, earlier %0d", data, reference));
+
+      // The histograms are swept for 256 cycles after a search ends, and a frame that starts in the
+      // sweep is not accumulated, so we wait it out before the pair.
+      start = cycle;
+      wait (cycle >= start + CLEAR_WAIT);
 
       // The pair, with the second in_sof presented 0, 1 or 2 cycles after the last pair, or inside the search
       void'(load_phase(1));

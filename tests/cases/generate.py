@@ -983,10 +983,10 @@ FRAME4K_GRIDS = ((77, 45), (75, 30))
 
 
 def case_back_to_back():
-    first, second, third = (64, 32), (16, 8), (80, 40)
+    first, second, third = (64, 32), (16, 8), (48, 24)
     grid_col, grid_row = (64, 24), (64, 8)
     pair_col, pair_row = (88, 40), (72, 16)
-    third_col, third_row = (56, 12), (80, 36)
+    third_col, third_row = (56, 12), (64, 20)
     first_regs = [(dbf.FRAME_SIZE, frame_size(*first)), (dbf.SEARCH_RANGE, 48 | 96 << 16),
                   (dbf.SEARCH_CTRL, search_ctrl(lock=1)), (dbf.IRQ_STATUS, 0x3F), (dbf.UPDATE, 1)]
     case = Case("back_to_back")
@@ -1014,10 +1014,10 @@ def case_back_to_back():
     # written half-way through the first of the pair, as the testbench does, and the search is aborted.
     stimulus = Stimulus()
     stimulus.frame(pair_frame)
-    stimulus.wait(sum(dbf.abort_window(first_settings)) // 2)
+    stimulus.wait(dbf.abort_window(first_settings)[0] + 100)
     stimulus.frame(picture(*second, 7301))
     # Idle for the 256-cycle histogram clear that follows the abort
-    stimulus.wait(400)
+    stimulus.wait(300)
     regs = [(dbf.IRQ_STATUS, 0x3F), (dbf.FRAME_SIZE, frame_size(*second)), (dbf.SEARCH_RANGE, 120 | 121 << 16),
             (dbf.UPDATE, 1)]
     model = case.run(Phase(stimulus, regs, STATUS_CHECKS + IRQ_CHECK, regs_at=first[0] // 2 * first[1] // 2,
@@ -1030,7 +1030,7 @@ def case_back_to_back():
     stimulus = Stimulus()
     stimulus.frame(picture(*third, 7303, third_col, third_row))
     stimulus.wait(blanking(*third))
-    regs = [(dbf.IRQ_STATUS, 0x3F), (dbf.FRAME_SIZE, frame_size(*third)), (dbf.SEARCH_RANGE, 48 | 96 << 16),
+    regs = [(dbf.IRQ_STATUS, 0x3F), (dbf.FRAME_SIZE, frame_size(*third)), (dbf.SEARCH_RANGE, 48 | 72 << 16),
             (dbf.UPDATE, 1)]
     model = case.run(Phase(stimulus, regs, STATUS_CHECKS + IRQ_CHECK, note="third frame"))
     if len(model.search_log) != 2 or not model.irq_status & dbf.SEARCH_DONE:
