@@ -217,6 +217,17 @@ proc balance_clock_branches {lead report_file} {
     puts $report [format "pass %d: mean now %.1f ps, worst branch %.1f ps off" $pass $after $worst]
     if {$worst <= $tolerance} break
   }
+
+  # A gate that is still late on the highest net below the root buffer may take the root net
+  # itself. Its wire slows the whole tree by a little, which the other branches can afford.
+  set target [expr {[mean_clock_arrival core_clk slow] - $lead}]
+  dict for {gate pins} $gates {
+    if {[mean_arrival $pins] - $target > $tolerance} {
+      puts $report [format "%s still late, the root net allowed" [$gate getName]]
+      balance_branch $gate CLK [list mean_arrival $pins] $target $tolerance $report 0
+    }
+  }
+  puts $report [format "after the late gates: mean %.1f ps" [mean_clock_arrival core_clk slow]]
   close $report
 }
 
