@@ -617,16 +617,21 @@ frame4k: $(FRAME4K_FILES) tests/cases/generate.py model/dbf_model.py
 ci: model-test cases-check fourstate proofs bench check-floorplan equiv early
 
 # Sign-off: the layout to GDS, then the project's own checks and the sign-off command, in this order.
-# They run with -k so that a failing check still lets the others run and one pass lists every miss.
+# The checks run side by side with -k, so that a failing check still lets the others run and one pass
+# lists every miss, and the sign-off command runs after them in any case.
 .PHONY: signoff signoff-run
 # The layout runs at the pinned NUM_CORES, since its results repeat exactly only at a fixed thread count,
 # and the sign-off command takes SIGNOFF_CORES. SIGNOFF_ARGS passes --release or --record.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
 
+SIGNOFF_CHECKS := check-targets check-ports scan-shift fourstate proofs equiv handoff frame4k
+
 signoff:
 	$(MAKE) final
-	$(MAKE) -k -j1 check-targets check-ports scan-shift fourstate proofs equiv handoff frame4k signoff-run
+	failed=0; $(MAKE) -k -j4 $(SIGNOFF_CHECKS) || failed=1; \
+	$(MAKE) signoff-run || failed=1; \
+	exit $$failed
 
 signoff-run:
 	signoff run signoff/dbf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
