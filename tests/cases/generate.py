@@ -974,6 +974,18 @@ def case_hysteresis():
     model = case.run(Phase(frames(3, noise=False), [(dbf.IRQ_STATUS, 0x1F)], checks, note="unlock"))
     weak(model, 3, "hysteresis unlock")
     expect_lock(model, None, None, model.settings, "hysteresis unlock")
+
+    # Blocking on rows 0, 16, 32, ... after the unlock. With no row grid the rows are not deblocked, and
+    # the search only makes a candidate.
+    blocked_rows = (128, 0)
+    model = case.run(Phase(frames(1, row_grid=blocked_rows), [(dbf.IRQ_STATUS, 0x1F)], checks,
+                           note="unlocked rows"))
+    expect_lock(model, None, None, model.settings, "hysteresis unlocked rows")
+    luma, cb, cr = dbf.unpack_pairs(np.array(model.frame.rows))
+    unlocked = dbf.filter_frame(luma, cb, cr, model.settings, None, None)
+    on_grid = dbf.filter_frame(luma, cb, cr, model.settings, None, blocked_rows)
+    if model.frame.row_grid is not None or all(np.array_equal(a, b) for a, b in zip(unlocked, on_grid)):
+        raise AssertionError("hysteresis: the unlocked rows' picture would pass the same with a row grid")
     return case
 
 
