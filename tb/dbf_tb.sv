@@ -2830,19 +2830,30 @@ module dbf_tb;
   //    after a weak search.
   // 3. A search of the edge picture over pitches 120..192 is aborted, then 64x32 with a bin 1 at column 1
   //    and HARMONIC_MARGIN 15, where every larger pitch wins: the columns move to pitch 192, phase 1.
-  localparam int PROBES = 3;
+  // 4. 16x8 as in 1 with the bin 1 left out, pitch 122 alone: the locked pitch 192 is out of range, and the
+  //    smaller pitch takes the columns to pitch 122, phase 41. UNLOCK_COUNT 4 keeps the rows through the
+  //    weak row searches of this probe and the next.
+  // 5. Bins 8 at column 6 and 9 at column 1, pitch 122 alone, HYST_MARGIN 3. The winner (122, 1) scores
+  //    9 x 122 = 1098, and the locked window at phase 41 scores 8 x 122 = 976, so the winner needs more
+  //    than 976 + (976 >> 3) = 1098 and the lock stays without LOCK_CHANGE.
+  localparam int PROBES = 5;
   localparam int ABORT_GAP = 322;
 
-  int          probe_width   [0:PROBES-1] = '{16, 512, 64};
-  int          probe_height  [0:PROBES-1] = '{8, 8, 32};
-  logic [31:0] probe_range   [0:PROBES-1] = '{32'h0079_0078, 32'h0079_0078, 32'h00C0_0078};
-  logic [31:0] probe_control [0:PROBES-1] = '{32'h0103_1371, 32'h0103_1371, 32'h0103_13F1};
+  int          probe_width   [0:PROBES-1] = '{16, 512, 64, 16, 16};
+  int          probe_height  [0:PROBES-1] = '{8, 8, 32, 8, 8};
+  logic [31:0] probe_range   [0:PROBES-1] = '{32'h0079_0078, 32'h0079_0078, 32'h00C0_0078, 32'h007A_007A,
+                                             32'h007A_007A};
+  logic [31:0] probe_control [0:PROBES-1] = '{32'h0103_1371, 32'h0103_1371, 32'h0103_13F1, 32'h0104_1371,
+                                             32'h0104_1371};
   int          probe_shapes  [0:2*PROBES-1][0:4] = '{'{6, 16, 2, 3, 18}, '{1, 16, 5, 6, 6},
                                                      '{0, 512, 6, 8, 34}, '{0, 0, 0, 0, 0},
-                                                     '{1, 64, 13, 14, 6}, '{0, 0, 0, 0, 0}};
-  logic [1:0]  probe_locked  [0:PROBES-1] = '{2'b01, 2'b11, 2'b11};
-  logic [15:0] probe_col     [0:PROBES-1] = '{16'h2979, 16'h2979, 16'h01C0};
-  logic [15:0] probe_row     [0:PROBES-1] = '{16'h0000, 16'h2979, 16'h2979};
+                                                     '{1, 64, 13, 14, 6}, '{0, 0, 0, 0, 0},
+                                                     '{6, 16, 2, 3, 18}, '{0, 0, 0, 0, 0},
+                                                     '{6, 16, 2, 3, 33}, '{1, 16, 5, 6, 37}};
+  logic [1:0]  probe_locked  [0:PROBES-1] = '{2'b01, 2'b11, 2'b11, 2'b11, 2'b11};
+  logic [15:0] probe_col     [0:PROBES-1] = '{16'h2979, 16'h2979, 16'h01C0, 16'h297A, 16'h297A};
+  logic [15:0] probe_row     [0:PROBES-1] = '{16'h0000, 16'h2979, 16'h2979, 16'h2979, 16'h2979};
+  logic [2:0]  probe_events  [0:PROBES-1] = '{3'b101, 3'b101, 3'b101, 3'b101, 3'b001};
 
   task automatic search_probes();
     logic [31:0] status;
@@ -2896,8 +2907,9 @@ module dbf_tb;
           row_grid !== {16'd0, probe_row[probe]})
         fail($sformatf("search probe %0d: LOCK_STATUS %h COL_GRID %h ROW_GRID %h, expected %b %h %h", probe,
                        status, col_grid, row_grid, probe_locked[probe], probe_col[probe], probe_row[probe]));
-      if (events[3:1] !== 3'b101)
-        fail($sformatf("search probe %0d: IRQ_STATUS %h, expected SEARCH_DONE and LOCK_CHANGE", probe, events));
+      if (events[3:1] !== probe_events[probe])
+        fail($sformatf("search probe %0d: IRQ_STATUS %h, expected %b in LOCK_CHANGE, SEARCH_ABORT and SEARCH_DONE",
+                       probe, events, probe_events[probe]));
     end
 
     // Back to the power-up state for the lock tests
