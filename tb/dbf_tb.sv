@@ -3139,6 +3139,34 @@ module dbf_tb;
     case_name = saved_case;
   endtask
 
+  // Frames of 16x10 after long blanking. The line readers count rows in 13 bits, so a reader that ran
+  // on past the height of its frame would come back to row 3 about 8192 - H cycles later and read it
+  // again, and a read still on its way at the next in_sof would land in the new frame's queue. The
+  // in_sof of each frame after the first comes 8185 to 8215 cycles after the last pair of the frame
+  // before, 5 cycles apart, which spans that point with room to spare.
+  localparam int LATE_GAPS = 7;
+  localparam int LATE_GAP_FIRST = 8185;
+  localparam int LATE_GAP_STEP = 5;
+
+  task automatic late_sof_tests();
+    int first;
+    $display("dbf_tb: late in_sof");
+    axi_acquire();
+    axi_write(A_CTRL, 32'h4);
+    axi_write(A_FRAME_SIZE, {4'd0, 12'd10, 4'd0, 12'd16});
+    axi_write(A_UPDATE, 32'h1);
+    axi_release();
+    stim_count = 0;
+    exp_count = 0;
+    for (int k = 0; k <= LATE_GAPS; k++) begin
+      first = stim_count + 1;
+      bench_frame_add(16, 10, -1, -1, 0, 0);
+      if (k > 0)
+        stim_mem[first][63:44] = 20'(LATE_GAP_FIRST + (k - 1) * LATE_GAP_STEP);
+    end
+    run_bench_frame();
+  endtask
+
   // First edge of a reset. The core reset lands on an input transfer, and the AXI reset on a write or
   // a read whose handshake completes there. Neither transfer may leave a trace.
   localparam logic [39:0] MARK_PAIR = 40'hA5_5A3C_C3E1;
@@ -3614,6 +3642,8 @@ module dbf_tb;
       back_to_back_tests();
     if (test_name == "core_reset")
       core_first_edge_test();
+    if (test_name == "geometry")
+      late_sof_tests();
     if (test_name == "axi_reset")
       first_edge_axi_tests();
 
