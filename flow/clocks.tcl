@@ -88,14 +88,17 @@ proc mean_arrival {pins} {
 # from the measure command, lies within the tolerance of the target at the slow corner. A branch
 # that comes late takes its clock from the input net of a tree buffer further up, and one that
 # comes early gets delay buffers before its head.
-proc balance_branch {head pin_name measure target tolerance report {off_root 0}} {
+proc balance_branch {head pin_name measure target tolerance report {off_root 0} {late_band ""}} {
+  if {$late_band eq ""} {
+    set late_band $tolerance
+  }
   set step 18.0
   set trimmed 0
   for {set round 0} {$round < 6} {incr round} {
     set arrival [{*}$measure]
     set late [expr {$arrival - $target}]
     puts $report [format "%s round %d: %.1f ps, %+.1f ps off the target" [$head getName] $round $arrival $late]
-    if {abs($late) <= $tolerance || $round == 5} {
+    if {($late >= -$tolerance && $late <= $late_band) || $round == 5} {
       return
     }
     # A branch that a delay buffer has just taken a little past the target stays there. Extracted
@@ -107,7 +110,7 @@ proc balance_branch {head pin_name measure target tolerance report {off_root 0}}
     set trimmed 0
     # A delay buffer that would land further off than the branch is now is left out, so that a
     # branch cannot swing between a buffer and a move up the tree.
-    if {$late < 0 && abs($late + $step) >= abs($late)} {
+    if {$late < 0 && $late + $step > max($late_band, abs($late))} {
       puts $report [format "  left %.1f ps early: a delay buffer adds about %.1f ps" [expr {-$late}] $step]
       return
     }
@@ -119,6 +122,8 @@ proc balance_branch {head pin_name measure target tolerance report {off_root 0}}
       while 1 {
         set driver [driver_of $net]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        # A feed buffer stays: above it lies the root net or the first feed's wire.
+        if {[string match clock_feed* [$driver getName]]} break
         # The port's own net stays as it is: a load there slows the whole tree.
         set upper [[$driver findITerm A] getNet]
         if {[driver_of $upper] eq ""} break
@@ -166,16 +171,91 @@ proc remove_idle_delay_buffer {net report} {
   }
 }
 
+# The net that the root buffer drives, above a clock net
+proc root_net_of {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "clocks: no root buffer above [$net getName]"
+    }
+    set upper [[$driver findITerm A] getNet]
+    if {[driver_of $upper] eq ""} {
+      return $net
+    }
+    set net $upper
+  }
+}
+
+# The feed buffers between a branch's head and the root net
+proc feeds {head} {
+  set count 0
+  set driver [driver_of [[$head findITerm CLK] getNet]]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    if {[string match clock_feed* [$driver getName]]} {
+      incr count
+    } elseif {![string match clock_delay* [$driver getName]]} {
+      break
+    }
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  return $count
+}
+
+# A gate that is late even on the highest tree net lies far from the tree's top. Hung on the root
+# net, its long wire would slow every register, and the gate would still see the slow edge at the end
+# of it. A strong buffer beside the root buffer takes that wire instead: the root net gains one pin
+# and no length, and the gate sees a sharp edge. Where one buffer still leaves the gate late, a second
+# one halfway along the wire splits it.
+proc feed_branch {head report} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set clock_pin [$head findITerm CLK]
+  set pin [get_pins [$head getName]/CLK]
+  lassign [$head getLocation] head_x head_y
+  if {[feeds $head] == 0} {
+    set old_net [$clock_pin getNet]
+    set root [root_net_of $old_net]
+    set from [driver_of $root]
+    lassign [$from getLocation] x y
+    $clock_pin disconnect
+    $clock_pin connect $root
+    remove_idle_delay_buffer $old_net $report
+  } else {
+    # The second buffer goes halfway between the first one and the gate, after any delay buffers
+    # have gone.
+    set net [$clock_pin getNet]
+    while {[string match clock_delay* [[driver_of $net] getName]]} {
+      set upper [[[driver_of $net] findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      remove_idle_delay_buffer $net $report
+      set net $upper
+    }
+    set from [driver_of $net]
+    lassign [$from getLocation] x y
+    set x [expr {($x + $head_x) / 2}]
+    set y [expr {($y + $head_y) / 2}]
+  }
+  set feed [insert_buffer -buffer_cell $::env(CLOCK_FEED_BUFFER) -load_pins $pin \
+    -location [list [expr {$x / $unit}] [expr {$y / $unit}]] -buffer_name clock_feed -net_name clock_feed]
+  estimate_parasitics -placement
+  puts $report [format "  %s from %s's net at (%.1f, %.1f) um: %.1f ps at the clock input" \
+    [get_full_name $feed] [$from getName] [expr {$x / $unit}] [expr {$y / $unit}] [rise_arrival $pin slow]]
+}
+
 # The divider of axi_clk goes where axi_clk's registers meet core_clk's, so that paths between the
 # two clocks see no skew. The SRAMs sit behind clock gates of their own, which then go where the
 # SRAMs come the given lead ahead of the registers.
 #
 # A gate whose clock input moves up the tree hangs its wire on an upper net, which slows every
 # register below that net, so the registers' mean moves with each pass. The passes repeat until the
-# mean holds still and every branch is within the tolerance of its target.
+# mean holds still and every branch is within its band around the target.
 proc balance_clock_branches {lead report_file} {
   set report [open $report_file w]
   set tolerance 6
+  # Extracted wires put the SRAMs further ahead than the estimate does, the more so on long wires,
+  # so a gate may miss its target on the late side by twice as much as on the early side.
+  set late_band [expr {2 * $tolerance}]
   set divider [divider_of axi_clk]
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -205,29 +285,27 @@ proc balance_clock_branches {lead report_file} {
     set target [expr {$registers - $lead}]
     puts $report [format "pass %d: mean %.1f ps, target for the SRAMs %.1f ps" $pass $registers $target]
     dict for {gate pins} $gates {
-      balance_branch $gate CLK [list mean_arrival $pins] $target $tolerance $report 1
+      balance_branch $gate CLK [list mean_arrival $pins] $target $tolerance $report 1 $late_band
+      # A gate that stays late with no tree buffer further up takes a feed from the root net
+      if {[mean_arrival $pins] - $target > $late_band && [feeds $gate] < 2} {
+        feed_branch $gate $report
+        balance_branch $gate CLK [list mean_arrival $pins] $target $tolerance $report 1 $late_band
+      }
     }
 
     # Where the branches now stand against the mean that they have moved
     set after [mean_clock_arrival core_clk slow]
     set worst [expr {abs([mean_clock_arrival axi_clk slow] - $after)}]
+    set outside [expr {max(0.0, $worst - $tolerance)}]
     dict for {gate pins} $gates {
-      set worst [expr {max($worst, abs([mean_arrival $pins] - ($after - $lead)))}]
+      set off [expr {[mean_arrival $pins] - ($after - $lead)}]
+      set worst [expr {max($worst, abs($off))}]
+      set outside [expr {max($outside, -$tolerance - $off, $off - $late_band)}]
     }
     puts $report [format "pass %d: mean now %.1f ps, worst branch %.1f ps off" $pass $after $worst]
-    if {$worst <= $tolerance} break
+    if {$outside <= 0} break
   }
 
-  # A gate that is still late on the highest net below the root buffer may take the root net
-  # itself. Its wire slows the whole tree by a little, which the other branches can afford.
-  set target [expr {[mean_clock_arrival core_clk slow] - $lead}]
-  dict for {gate pins} $gates {
-    if {[mean_arrival $pins] - $target > $tolerance} {
-      puts $report [format "%s still late, the root net allowed" [$gate getName]]
-      balance_branch $gate CLK [list mean_arrival $pins] $target $tolerance $report 0
-    }
-  }
-  puts $report [format "after the late gates: mean %.1f ps" [mean_clock_arrival core_clk slow]]
   close $report
 }
 
