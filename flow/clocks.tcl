@@ -88,17 +88,15 @@ proc mean_arrival {pins} {
 # from the measure command, lies within the tolerance of the target at the slow corner. A branch
 # that comes late takes its clock from the input net of a tree buffer further up, and one that
 # comes early gets delay buffers before its head.
-proc balance_branch {head pin_name measure target tolerance report {off_root 0} {late_band ""}} {
-  if {$late_band eq ""} {
-    set late_band $tolerance
-  }
+proc balance_branch {head pin_name measure target tolerance report {off_root 0}} {
   set step 18.0
+  set trim_step 11.0
   set trimmed 0
   for {set round 0} {$round < 6} {incr round} {
     set arrival [{*}$measure]
     set late [expr {$arrival - $target}]
     puts $report [format "%s round %d: %.1f ps, %+.1f ps off the target" [$head getName] $round $arrival $late]
-    if {($late >= -$tolerance && $late <= $late_band) || $round == 5} {
+    if {abs($late) <= $tolerance || $round == 5} {
       return
     }
     # A branch that a delay buffer has just taken a little past the target stays there. Extracted
@@ -108,11 +106,17 @@ proc balance_branch {head pin_name measure target tolerance report {off_root 0} 
       return
     }
     set trimmed 0
-    # A delay buffer that would land further off than the branch is now is left out, so that a
-    # branch cannot swing between a buffer and a move up the tree.
-    if {$late < 0 && $late + $step > max($late_band, abs($late))} {
-      puts $report [format "  left %.1f ps early: a delay buffer adds about %.1f ps" [expr {-$late}] $step]
-      return
+    # A delay buffer that would take the branch past the target gives way to a faster one. One that
+    # would land further off than the branch is now is left out, so that a branch cannot swing
+    # between a buffer and a move up the tree.
+    set cell $::env(CLOCK_DELAY_BUFFER)
+    if {$late < 0 && $late + $step > $tolerance} {
+      if {$late + $trim_step > max($tolerance, abs($late))} {
+        puts $report [format "  left %.1f ps early: the faster delay buffer adds about %.1f ps" \
+          [expr {-$late}] $trim_step]
+        return
+      }
+      set cell $::env(CLOCK_TRIM_BUFFER)
     }
     set clock_pin [$head findITerm $pin_name]
     set here [rise_arrival [get_pins [$head getName]/$pin_name] slow]
@@ -143,11 +147,16 @@ proc balance_branch {head pin_name measure target tolerance report {off_root 0} 
       puts $report "  clock input moved to [$net getName]"
       remove_idle_delay_buffer $old_net $report
     } else {
-      set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
+      set buffer [insert_buffer -buffer_cell $cell \
         -load_pins [get_pins [$head getName]/$pin_name] -buffer_name clock_delay -net_name clock_delay]
-      puts $report "  delay buffer [get_full_name $buffer] before the clock input"
+      puts $report "  delay buffer [get_full_name $buffer] ($cell) before the clock input"
       estimate_parasitics -placement
-      set step [expr {max(5.0, [{*}$measure] - $arrival)}]
+      set added [expr {max(3.0, [{*}$measure] - $arrival)}]
+      if {$cell eq $::env(CLOCK_DELAY_BUFFER)} {
+        set step $added
+      } else {
+        set trim_step $added
+      }
       set trimmed 1
       continue
     }
@@ -249,13 +258,10 @@ proc feed_branch {head report} {
 #
 # A gate whose clock input moves up the tree hangs its wire on an upper net, which slows every
 # register below that net, so the registers' mean moves with each pass. The passes repeat until the
-# mean holds still and every branch is within its band around the target.
+# mean holds still and every branch is within the tolerance of its target.
 proc balance_clock_branches {lead report_file} {
   set report [open $report_file w]
   set tolerance 6
-  # Extracted wires put the SRAMs further ahead than the estimate does, the more so on long wires,
-  # so a gate may miss its target on the late side by twice as much as on the early side.
-  set late_band [expr {2 * $tolerance}]
   set divider [divider_of axi_clk]
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -285,25 +291,22 @@ proc balance_clock_branches {lead report_file} {
     set target [expr {$registers - $lead}]
     puts $report [format "pass %d: mean %.1f ps, target for the SRAMs %.1f ps" $pass $registers $target]
     dict for {gate pins} $gates {
-      balance_branch $gate CLK [list mean_arrival $pins] $target $tolerance $report 1 $late_band
+      balance_branch $gate CLK [list mean_arrival $pins] $target $tolerance $report 1
       # A gate that stays late with no tree buffer further up takes a feed from the root net
-      if {[mean_arrival $pins] - $target > $late_band && [feeds $gate] < 2} {
+      if {[mean_arrival $pins] - $target > $tolerance && [feeds $gate] < 2} {
         feed_branch $gate $report
-        balance_branch $gate CLK [list mean_arrival $pins] $target $tolerance $report 1 $late_band
+        balance_branch $gate CLK [list mean_arrival $pins] $target $tolerance $report 1
       }
     }
 
     # Where the branches now stand against the mean that they have moved
     set after [mean_clock_arrival core_clk slow]
     set worst [expr {abs([mean_clock_arrival axi_clk slow] - $after)}]
-    set outside [expr {max(0.0, $worst - $tolerance)}]
     dict for {gate pins} $gates {
-      set off [expr {[mean_arrival $pins] - ($after - $lead)}]
-      set worst [expr {max($worst, abs($off))}]
-      set outside [expr {max($outside, -$tolerance - $off, $off - $late_band)}]
+      set worst [expr {max($worst, abs([mean_arrival $pins] - ($after - $lead)))}]
     }
     puts $report [format "pass %d: mean now %.1f ps, worst branch %.1f ps off" $pass $after $worst]
-    if {$outside <= 0} break
+    if {$worst <= $tolerance} break
   }
 
   close $report

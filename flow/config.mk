@@ -68,6 +68,7 @@ export CTS_MAX_SKEW       = 30
 export CTS_WIRE_LAYER     = M5
 export SRAM_CLOCK_LEAD    = 32
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_TRIM_BUFFER  = BUFx2_ASAP7_75t_SL
 export CLOCK_FEED_BUFFER  = BUFx16f_ASAP7_75t_SL
 
 # Timing repair after the tree, in ps
