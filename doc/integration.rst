@@ -4,20 +4,18 @@ Solapur-DBF integration notes
 The block is hardened flat, with its clock tree, scan chains and power grid inside. The top sees one
 hard macro of 345.60 x 172.80 um with its pins on M4 and M5 and its supply straps on M9. This document
 gives what chip integration needs beyond the ports and registers, which are in the interface document.
-Every figure below comes from the release 1.2 layout, release 1.1's with register interface revision 2
-made in metal by an ECO (``runs/09-revision2-eco.rst``), unless it names another run. The ECO changed
-wires only, so the pins, the abstract, the power grid, the clock tree and the scan chains are release
-1.1's.
+Every figure below comes from the release 1.3 layout, a full layout of the RTL with register interface
+revision 2 by release 1.1's flow (``runs/10-release-1.3.rst``), unless it names another run.
 
 Hand-off views
 --------------
 
 The views are written from the final layout and its GDS, so every view describes the database that
-the sign-off command judges. ``make eco-handoff`` writes release 1.2's from the ECO layout
-(``build/eco/layout/final.def``) into ``build/eco/layout/handoff/``, and ``make handoff`` writes release
-1.1's from ``build/dbf/final.def`` into ``build/dbf/handoff/``. The small views are committed under
-``handoff/`` for release 1.2 and under ``handoff/release-1.1/`` for release 1.1, and the large ones are
-represented there by their SHA-256 sums. The two releases have the same LEF.
+the sign-off command judges. ``make handoff`` writes them from ``build/dbf/final.def`` into
+``build/dbf/handoff/``. The small views are committed under ``handoff/``, and the large ones are
+represented there by their SHA-256 sums. Release 1.3's LEF differs from that of releases 1.1 and 1.2
+in the places of 121 pins along their edges (section Pins and layers). The outline, the layers, the
+straps and the keep-outs are unchanged.
 
 ==============================  ===========  =========  ==========================================================
 file                            corner       committed  contents
@@ -51,17 +49,21 @@ edge       layer   pins    ports                                                
 =========  ======  ======  ==============================================================  ================
 west       M4      44      ``in_data``, ``in_sof``, ``in_eol``, ``in_valid``,              y 53.3 to 74.0
                            ``in_ready``
-east       M4      44      ``out_data``, ``out_sof``, ``out_eol``, ``out_valid``,           y 78.0 to 100.4
+east       M4      44      ``out_data``, ``out_sof``, ``out_eol``, ``out_valid``,           y 86.0 to 110.0
                            ``out_ready``
 south      M5      111     ``core_clk`` (x 173.1), ``core_rst_n``, every ``s_axi_*``,       x 2.0 to 173.1
-                           ``irq`` and ``axi_clk_out`` (x 81.2)
+                           ``irq`` and ``axi_clk_out`` (x 81.3)
 north      M5      34      ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``         x 2.0 to 343.4
 =========  ======  ======  ==============================================================  ================
 
 The west pins stand 0.48 um apart, from ``in_ready`` at y 74.0 um through ``in_valid``, ``in_sof``,
 ``in_eol`` and ``in_data[0]`` down to ``in_data[39]`` at y 53.3 um. In release 1.0 they stood at y 102.8
 to 112.7 um, beside the histogram macros; release 1.1 moves them down the edge, below those macros, so
-that the port registers can stand beside them. The other pins are where release 1.0 had them. Each
+that the port registers can stand beside them. The other pins are placed by the place-and-route
+tool on their edges and within the spans above. In release 1.3 it moved 121 of them, against releases
+1.1 and 1.2: all 44 east pins, from y 78.0 to 100.4 um to y 86.0 to 110.0 um, 60 south pins (AXI pins and
+``axi_clk_out``) by up to 2.0 um, ``test_mode`` by 3.9 um, and the scan
+outputs by under 1 um except ``scan_out[1]``, which moved 41.6 um east. Each
 pixel port register stands within 20 um of its pin (``make check-ports``), so a pixel bit is
 registered at the block's edge.
 
@@ -92,8 +94,8 @@ outside the die. The abstract holds no antenna data.
 Clock entry and port budgets
 ----------------------------
 
-``core_clk`` feeds one tree that reaches 14,133 flops and the 24 SRAMs. The SRAMs are clocked 28 to
-39 ps ahead of the flops' mean at SS, and ``axi_clk`` is derived inside by a divider that the tree
+``core_clk`` feeds one tree that reaches 14,233 flops and the 24 SRAMs. The SRAMs are clocked 27 to
+42 ps ahead of the flops' mean at SS, and ``axi_clk`` is derived inside by a divider that the tree
 clocks from its root net through delay buffers, so that the ``axi_clk`` flops come level with the
 ``core_clk`` flops at SS. ``axi_clk_out`` drives the divided clock out for the SoC's AXI master.
 
@@ -103,19 +105,19 @@ Insertion delays from the ``core_clk`` pin, with the port's driver as the SDC se
 ============================  ===================  ===================
 clock, sinks                  SS min / mean / max  FF min / mean / max
 ============================  ===================  ===================
-core_clk flops                263.1 / 280.7 /      158.3 / 180.9 /
-                              293.7 ps             198.8 ps
-pixel-stream port registers   278.5 / 284.1 /      187.2 / 190.3 /
-                              290.1 ps             194.0 ps
-core_clk SRAMs                239.3 to 254.2 ps    152.9 to 160.5 ps
-axi_clk flops                 269.4 / 278.9 /      162.7 / 171.1 /
-                              290.8 ps             183.2 ps
+core_clk flops                272.7 / 285.9 /      167.1 / 187.7 /
+                              299.6 ps             204.6 ps
+pixel-stream port registers   282.6 / 291.3 /      189.9 / 197.4 /
+                              299.6 ps             204.6 ps
+core_clk SRAMs                240.5 to 260.4 ps    155.5 to 171.2 ps
+axi_clk flops                 278.6 / 284.2 /      170.5 / 176.6 /
+                              286.6 ps             179.1 ps
 ============================  ===================  ===================
 
 The pixel-stream port registers are the 87 flops that capture ``in_data``, ``in_sof``, ``in_eol`` and
 ``in_valid`` and drive ``in_ready`` and the ``out_*`` outputs, each alone in its port's cone.
 ``out_ready`` has no register of its own: it steers the output FIFO through logic. The clock report's
-count of registers on port paths (2,087) is wider: every register behind an input other than the
+count of registers on port paths (2,094) is wider: every register behind an input other than the
 clock, the reset, AXI and test inputs among them, and every register ahead of an output.
 
 The pixel, reset and test ports count from the clock at the block's own registers, that is from the
@@ -140,8 +142,8 @@ AXI outputs                                           axi_clk_out               
 
 In ``dbf_func.sdc`` each input budget has the clock arrival added as a number, the late arrival at SS
 to ``-max`` and the early one at FF to ``-min``. For example, an ``in_data`` bit must reach its pin by
-612 + 299.80 ps after the clock edge enters ``core_clk`` at SS (``-max``), and may change from
-169.24 ps after it at FF (``-min``). The arrival counts the driver that the SDC puts on ``core_clk``.
+612 + 305.47 ps after the clock edge enters ``core_clk`` at SS (``-max``), and may change from
+175.32 ps after it at FF (``-min``). The arrival counts the driver that the SDC puts on ``core_clk``.
 The outputs keep ``-reference_pin``, as explained below. The registers and their arrival (``make
 handoff``):
 
@@ -149,16 +151,15 @@ handoff``):
 mode    use      register (clock pin)                                             arrival, early to late  mean of the
                                                                                                           registers
 ======  =======  ===============================================================  ======================  ===========
-func    SS pick  ``u_grid.u_col_hist.g_port[0].u_sram.rdata[42]``                 261.52 to 299.80 ps     280.66 ps
-func    FF pick  ``u_window.g_line[0].u_reader.u_buffer.g_macro[0].u_sram``       169.24 to 192.57 ps     180.91 ps
-                 ``.rdata[5]``
-shift   SS pick  ``u_window.win_x[6]``                                            266.17 to 304.98 ps     285.57 ps
-shift   FF pick  ``u_grid.u_row_hist.g_port[1].u_sram.rdata[3]``                  176.34 to 200.48 ps     188.41 ps
+func    SS pick  ``u_window.g_line[0].u_reader.u_buffer.wdata_q[23]``             266.26 to 305.47 ps     285.87 ps
+func    FF pick  ``u_core_settings.settings[34]``                                 175.32 to 200.02 ps     187.67 ps
+shift   SS pick  ``u_window.g_line[1].u_reader.u_fifo.pixel[6][13]``              266.92 to 306.69 ps     286.80 ps
+shift   FF pick  ``u_grid.u_col_hist.pending[62]``                                181.06 to 206.07 ps     193.57 ps
 ======  =======  ===============================================================  ======================  ===========
 
 The outputs of each mode refer to its SS pick, and their ``-min`` budgets add the gap between that
-register's early arrival at FF and the FF pick's: 176.56 - 169.24 = +7.32 ps in func and -1.54 ps in
-shift. The ECO moved the mean arrival by 0.36 ps, enough to choose other picks than release 1.1's.
+register's early arrival at FF and the FF pick's: 179.15 - 175.32 = +3.82 ps in func and -0.79 ps in
+shift.
 
 In shift, at 100 MHz, every port has 4000 ps for setup and 0 for hold against ``core_clk``, which
 ``axi_clk_out`` then carries undivided.
@@ -183,8 +184,8 @@ arrival as a number. No single register matched both picks within 1 ps on releas
 best missed by 2 ps at FF), so the outputs take the SS pick, which keeps setup exact, and each ``-min``
 budget moves by the gap between the two registers' early arrivals at FF, which is what an output's
 hold check reads. Release 1.1 first took the late arrivals. That served while the two picks had the
-same spread between early and late, and left 1.209 ps at the scan outputs on the ECO layout, where
-they did not; release 1.1's SDCs are renewed with the early arrivals. The reference keeps its share of
+same spread between early and late, and left 1.209 ps at the scan outputs on release 1.2's layout,
+where they did not, so the SDCs take the early arrivals since release 1.2. The reference keeps its share of
 the clock path with each launching register, so the timer's removal of common path pessimism still
 applies. The place-and-route tool's own timer reads reference pins differently: there a reference
 other than the pick moved output slacks by up to 35 ps. Time the outputs in OpenROAD or OpenSTA.
@@ -195,14 +196,14 @@ Hand-off SDC check
 ``make handoff`` times the final layout under the project SDC and under the hand-off SDC, one session
 each, for setup at SS and hold at FF in both modes. The worst slack of every path group and of every
 input and output port must agree within 1 ps, and a port with no check in one must have none in the
-other. Results of ``make eco-handoff`` on the ECO layout:
+other. Results of ``make handoff`` on release 1.3's layout, rounded to 0.001 ps:
 
 ======  =====  ======  ===========  =====  ==================  =======================
 mode    check  corner  path groups  ports  largest difference  where
 ======  =====  ======  ===========  =====  ==================  =======================
 func    setup  SS      3            233    0.000 ps            every port
-func    hold   FF      3            233    0.000 ps            every port
-shift   setup  SS      1            233    0.001 ps            ``test_mode``
+func    hold   FF      3            233    0.001 ps            ``out_data[24]``
+shift   setup  SS      1            233    0.000 ps            every port
 shift   hold   FF      1            233    0.000 ps            every port
 ======  =====  ======  ===========  =====  ==================  =======================
 
@@ -328,14 +329,12 @@ inverted.
 ======================  ======  ========
 chains                  flops   inverted
 ======================  ======  ========
-0, 2, 4, 6, 8, 10, 12,  908     no
-14 and 1
-3, 5, 7, 9, 11, 13, 15  907     yes
+every chain but 9       914     no
+9                       913     yes
 ======================  ======  ========
 
-14,521 flops are on chains (``make scan-shift``), and none of the spare flops. The two flops of
-IRQ_STATUS[5] and IRQ_ENABLE[5], spare flops that the ECO of release 1.2 took, stay off the chains with
-SE and SI tied low, so scan does not test them. Shift runs with ``test_mode``
+All 14,623 flops of the synthesized netlist are on chains (``make scan-shift`` flushes every chain),
+and none of the 162 spare flops. Shift runs with ``test_mode``
 and ``scan_en`` at 1, at up to 100 MHz, and ``test_mode`` then also opens every clock gate and passes
 ``core_clk`` to the AXI side.
 
@@ -431,8 +430,9 @@ TIELOx1        1      holds the flops', AO22s' and buffers' inputs low
 TIEHIx1        1      holds the inverters', NAND2s' and NOR2s' inputs high
 =============  =====  ==================================================================
 
-The 1,026 cells take 129.1 um2, 1.08% of the standard-cell area. Release 1.2 used 19 of them, in groups
-12, 13, 22 and 31 beside the register file, and ``spares.txt`` marks each as used or free. They are placed after the scan
+The 1,026 cells take 129.1 um2, 1.08% of the standard-cell area. All of them are free in release 1.3,
+whose layout is new (release 1.2's ECO used 19 in its own layout), and ``spares.txt`` lists them
+all. They are placed after the scan
 chains are stitched, fixed and marked dont_touch in every later stage, so no repair moves or removes
 them and none of their flops is on a chain or on the clock tree. With these ties every output rests
 low, and the outputs are left open. They
@@ -549,7 +549,8 @@ list only stops a tool from choosing a cell. Synthesis keeps the instantiated ga
 dont_touch, and no stage builds, adds or resizes a clock gate of its own. The gate is the kit's RVT
 cell, and synthesis reads RVT for these gates alone. In layout the scan step checks that every gate
 takes ``test_mode`` on its test enable, so that shift opens them all. The clock tree is built
-through the gates, and the six in front of the 24 SRAMs are then moved along the tree until the
+through the gates, and the six in front of the 24 SRAMs are then moved along the tree, given delay
+buffers or, where a gate lies far from the top of the tree, a feed buffer from the root net, until the
 SRAMs are clocked the planned lead ahead of the flops. The final netlist holds the same 200 cells.
 
 Generated clock on a stand-in pin
@@ -558,11 +559,13 @@ Generated clock on a stand-in pin
 The functional constraints define ``axi_clk`` on the output pin of whatever drives the net
 ``axi_clk``. Synthesis reads them before it maps the logic, when the net has two drivers in its
 view, the output pin of the kept module ``u_clock_div`` and a stand-in for the still unmapped test
-mux (``u_clock_div/_logic2019_/Y``). The stand-in has no counterpart in the netlist, hence the
-warning. In the synthesized netlist the net is driven by pin Y of ``_121192_``, an OA222x2 that forms
-the test mux, and keeps its name because synthesis is told to keep it. Synthesis still times
-``axi_clk``. Queried after mapping, with ideal clocks, it puts the clock on 387 registers, the same
-387 that the clock report counts, with these worst paths:
+mux (``u_clock_div/_logic2068_/Y`` in release 1.3's log). The stand-in has no counterpart in the
+netlist, hence the warning. In release 1.3's synthesized netlist the net is driven by pin Y of
+``_121513_``, an OA222x2 that forms the test mux, and keeps its name because synthesis is told to keep
+it. Synthesis still times ``axi_clk``. Queried after mapping on release 1.1's netlist, with ideal
+clocks, it put the clock on 387 registers, the same 387 that that layout's clock report counted, with
+these worst paths (the query was not repeated on release 1.3's netlist, whose clock report counts 389
+``axi_clk`` flops):
 
 =====================  ==========  ==========================================================================
 clocks                 slack       worst path
@@ -575,9 +578,9 @@ axi_clk to axi_clk     +1252.3 ps  ``u_regs.u_slave.read_word[6]`` to ``u_regs.u
 
 The estimate report (``synth_estimate.txt``) gives the period of ``core_clk`` alone, and its latest
 paths all lie in ``core_clk``, so it cannot show this by itself. Layout and sign-off read the same
-constraint on the mapped netlist, where the query finds the one pin ``_121192_/Y``. The clock tree
+constraint on the mapped netlist, where the query finds the one pin ``_121513_/Y``. The clock tree
 stage finds the divider from that pin and levels ``axi_clk`` with ``core_clk``, and the sign-off
-command's copy of the constraints defines ``axi_clk`` on ``_121192_/Y`` at SS, TT and FF, with
+command's copy of the constraints defines ``axi_clk`` on the mux's output at SS, TT and FF, with
 ``core_clk`` stopped at the mux's two bypass inputs. Release 1.1 therefore needs no fix. A test mux
 instantiated as a kit cell, as the clock gates are, would give synthesis a cell to keep by name, but
 it changes the netlist and waits for a later release.

@@ -176,9 +176,9 @@ registers after UPDATE but before the in_sof cancels the load, and nothing chang
 Revisions
 ~~~~~~~~~
 
-ID gives the revision of the register interface. Release 1.2 has revision 2, which adds the interrupt on a load
-of the settings, so that software no longer has to poll UPDATE. Releases 1.0 and 1.1 have revision 1, which
-differs only in these registers:
+ID gives the revision of the register interface. This document describes revision 2, which adds the interrupt
+on a load of the settings, so that software no longer has to poll UPDATE. Releases 1.2 and 1.3 have revision 2,
+and releases 1.0 and 1.1 have revision 1, which differs only in these registers:
 
 ==========  ==============  ==============================================================
 register    revision 1      revision 2
