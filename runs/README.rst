@@ -35,6 +35,9 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 09    565ff4a          release    +63.4        0.0        +13.6 slow  none      0      the same layout rebuilt in a clean
                                                           +6.1 fast                    clone; SIGNOFF PASS with the
                                                                                        release bars
+10    37611c3          record     +34.7        0.0        +7.4 fast   none      0      77,527 cells, 11,931 um2; full
+                                                                                       re-spin with revision 2; SIGNOFF
+                                                                                       PASS recorded
 ====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
 
 * ``01-trial-placement.rst``: first whole-design synthesis and placement; SIGMA_COLS, the Vt choice and the
@@ -52,7 +55,9 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 * ``09-revision2-eco.rst``: register interface revision 2 as a metal-only ECO of release 1.1's layout, its
   checks, the timing of the touched paths, the hold buffers of releases 1.0 and 1.1 by the end they serve,
   the port-paths sessions, and the recorded and release sign-off runs of release 1.2.
+* ``10-release-1.3.rst``: revision 2 in the RTL, the clock tree changes of the re-spin, the recorded
+  sign-off run of release 1.3 and the open coupling estimate.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run signoff/NAME.toml --record``) and holds the main
 figures against which later runs are compared: release 1.1's layout of run 08 under ``dbf``, and release 1.2's ECO
-layout of run 09 under ``dbf_rev2``. Each was written in one recorded run.
+layout of run 09 under ``dbf_rev2``; the ``dbf`` rows now hold release 1.3's record of run 10. Each was written in one recorded run.
