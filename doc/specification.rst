@@ -116,13 +116,15 @@ The column histogram holds eight bins a word (bin 8k+i in bits [16i+15:16i] of w
 by one read-modify-write. A row's score is summed in a register and added at the end of the line.
 
 A frame is accumulated when SEARCH_EN is set and the histograms are idle at its in_sof, which means that no search
-is pending, running or clearing. Frames are accumulated under BYPASS and with DEBLOCK_EN off too, and a frame with
-SEARCH_EN off leaves the count of accumulated frames as it was. After SEARCH_FRAMES accumulated frames (0 counts as
-1) the search starts as soon as the last score is written, with the settings loaded for the last of them. The block
-copies the frame size, SEARCH_RANGE and the SEARCH_CTRL fields when it accepts a frame for accumulation, and the
-frame count, the histogram reads, the search and the lock update use that copy until the search ends, so the
-next frame's settings never reach this search. After each search, and after a core reset, a sweep
-clears both histograms in 256 cycles.
+is pending, running or clearing. Before the batch is complete this includes a frame whose in_sof is taken while the
+last scores of the frame before are still being written, right behind its last pair or cutting it short, so frames
+that follow each other without blanking are summed alike. Frames are accumulated under BYPASS and with DEBLOCK_EN
+off too, and a frame with SEARCH_EN off leaves the count of accumulated frames as it was. After SEARCH_FRAMES
+accumulated frames (0 counts as 1) the search starts as soon as the last score is written, with the settings loaded
+for the last of them. The block copies the frame size, SEARCH_RANGE and the SEARCH_CTRL fields when it accepts a
+frame for accumulation, and the frame count, the histogram reads, the search and the lock update use that copy
+until the search ends, so the next frame's settings never reach this search. After each search, and after a core
+reset, a sweep clears both histograms in 256 cycles.
 
 Grid search
 -----------

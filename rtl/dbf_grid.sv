@@ -194,8 +194,9 @@ module dbf_grid (
                 state <= SEARCH;
               end
             end else begin
+              // A next frame already loaded joins the batch, since the histograms are idle for it
               frame_count <= frame_count + 4'd1;
-              state       <= WAIT;
+              state       <= (next_loaded || frame_load) ? DECIDE : WAIT;
             end
           end
         end
@@ -219,6 +220,22 @@ module dbf_grid (
   a_abort_taken : assert property (@(posedge clk) disable iff (!rst_n) abort |=> aborted);
   a_no_late_start : assert property (@(posedge clk) disable iff (!rst_n)
     (state == ACCUM && (next_loaded || frame_load)) |=> !start);
+`endif
+
+  // An accumulated frame enters the detector whole, from its first window to its last
+`ifndef SYNTHESIS
+  logic accum_open;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      accum_open <= 1'b0;
+    else if (win_valid && state == ACCUM)
+      accum_open <= !win_last;
+
+  a_accum_whole_frame : assert property (@(posedge clk) disable iff (!rst_n)
+    (win_valid && state == ACCUM) |-> (win_first || accum_open));
+  a_accum_not_left_open : assert property (@(posedge clk) disable iff (!rst_n)
+    accum_open |-> state == ACCUM);
 `endif
 
   // detector and histograms
