@@ -14,8 +14,8 @@ create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 $
 # In functional mode the test mux passes the divider alone, but the timer still takes core_clk
 # through the mux's bypass inputs, which would give axi_clk an early latency one divider shorter
 # than its late one. Once the clocks are propagated, core_clk stops at those inputs.
-set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins {_121513_/A2}]
-set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins {_121513_/C1}]
+set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins {_122206_/A2}]
+set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins {_122206_/C1}]
 
 # axi_clk_out, forwarded to the SoC's AXI master
 create_generated_clock -name axi_clk_out -source $axi_clk_pin -master_clock axi_clk -divide_by 1 \
@@ -53,36 +53,36 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.
-# At SS the register nearest that mean is u_window.g_line[0].u_reader.u_buffer.wdata_q[23]$_DFFE_PP_/CLK,
-# which core_clk reaches 266.26 to 305.47 ps after its edge, early to late (mean of the registers 285.87).
-# At FF it is u_core_settings.settings[34]$_SDFFE_PP0P_/CLK,
-# reached 175.32 to 200.02 ps after the edge (mean 187.67). The input budgets add the late arrival
+# At SS the register nearest that mean is u_output.store[16][22]$_DFFE_PP_/CLK,
+# which core_clk reaches 250.19 to 288.36 ps after its edge, early to late (mean of the registers 269.27).
+# At FF it is u_grid.u_detector.score_sol$_DFFE_PP_/CLK,
+# reached 163.11 to 186.53 ps after the edge (mean 174.82). The input budgets add the late arrival
 # at SS to -max and the early one at FF to -min. The outputs keep a reference pin, and OpenSTA keeps
 # one a port, so they take the SS pick, and each -min budget of an output adds the gap between
-# its early arrival at FF (179.15 ps) and that of the FF pick, +3.82 ps.
-set core_clk_reference [get_pins {u_window.g_line[0].u_reader.u_buffer.wdata_q[23]$_DFFE_PP_/CLK}]
+# its early arrival at FF (166.31 ps) and that of the FF pick, +3.20 ps.
+set core_clk_reference [get_pins {u_output.store[16][22]$_DFFE_PP_/CLK}]
 
 # Pixel input, west edge
-set_input_delay -clock core_clk -max [expr {612 + 305.470}] [get_ports {in_data* in_sof in_eol in_valid}]
-set_input_delay -clock core_clk -min [expr {0 + 175.321}] [get_ports {in_data* in_sof in_eol in_valid}]
+set_input_delay -clock core_clk -max [expr {612 + 288.359}] [get_ports {in_data* in_sof in_eol in_valid}]
+set_input_delay -clock core_clk -min [expr {0 + 163.111}] [get_ports {in_data* in_sof in_eol in_valid}]
 set_output_delay -clock core_clk -reference_pin $core_clk_reference -max 612 [get_ports in_ready]
-set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 3.824}] [get_ports in_ready]
+set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 3.195}] [get_ports in_ready]
 
 # Pixel output, east edge
-set_input_delay -clock core_clk -max [expr {425 + 305.470}] [get_ports out_ready]
-set_input_delay -clock core_clk -min [expr {0 + 175.321}] [get_ports out_ready]
+set_input_delay -clock core_clk -max [expr {425 + 288.359}] [get_ports out_ready]
+set_input_delay -clock core_clk -min [expr {0 + 163.111}] [get_ports out_ready]
 set_output_delay -clock core_clk -reference_pin $core_clk_reference -max 425 [get_ports {out_data* out_sof out_eol out_valid}]
-set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 3.824}] [get_ports {out_data* out_sof out_eol out_valid}]
+set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 3.195}] [get_ports {out_data* out_sof out_eol out_valid}]
 
 # Core reset
-set_input_delay -clock core_clk -max [expr {470 + 305.470}] [get_ports core_rst_n]
-set_input_delay -clock core_clk -min [expr {0 + 175.321}] [get_ports core_rst_n]
+set_input_delay -clock core_clk -max [expr {470 + 288.359}] [get_ports core_rst_n]
+set_input_delay -clock core_clk -min [expr {0 + 163.111}] [get_ports core_rst_n]
 
 # Test ports while the block runs
-set_input_delay -clock core_clk -max [expr {470 + 305.470}] [get_ports {scan_in* scan_en test_mode}]
-set_input_delay -clock core_clk -min [expr {0 + 175.321}] [get_ports {scan_in* scan_en test_mode}]
+set_input_delay -clock core_clk -max [expr {470 + 288.359}] [get_ports {scan_in* scan_en test_mode}]
+set_input_delay -clock core_clk -min [expr {0 + 163.111}] [get_ports {scan_in* scan_en test_mode}]
 set_output_delay -clock core_clk -reference_pin $core_clk_reference -max 470 [get_ports scan_out*]
-set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 3.824}] [get_ports scan_out*]
+set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 3.195}] [get_ports scan_out*]
 
 # AXI4-Lite and interrupt, south edge, counted from the axi_clk_out pin
 set axi_inputs [get_ports {s_axi_aresetn s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid

@@ -35,18 +35,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Every port at 40% of the shift period, from the mean clock arrival at the registers
-# At SS the register nearest that mean is u_window.g_line[1].u_reader.u_fifo.pixel[6][13]$_DFFE_PP_/CLK,
-# which core_clk reaches 266.92 to 306.69 ps after its edge, early to late (mean of the registers 286.80).
-# At FF it is u_grid.u_col_hist.pending[62]$_DFFE_PP_/CLK,
-# reached 181.06 to 206.07 ps after the edge (mean 193.57). The input budgets add the late arrival
+# At SS the register nearest that mean is u_output.store[15][38]$_DFFE_PP_/CLK,
+# which core_clk reaches 249.33 to 286.61 ps after its edge, early to late (mean of the registers 267.97).
+# At FF it is u_window.edge_first_x[10]$_DFFE_PP_/CLK,
+# reached 165.77 to 189.64 ps after the edge (mean 177.71). The input budgets add the late arrival
 # at SS to -max and the early one at FF to -min. The outputs keep a reference pin, and OpenSTA keeps
 # one a port, so they take the SS pick, and each -min budget of an output adds the gap between
-# its early arrival at FF (180.27 ps) and that of the FF pick, -0.79 ps.
-set core_clk_reference [get_pins {u_window.g_line[1].u_reader.u_fifo.pixel[6][13]$_DFFE_PP_/CLK}]
+# its early arrival at FF (166.16 ps) and that of the FF pick, +0.38 ps.
+set core_clk_reference [get_pins {u_output.store[15][38]$_DFFE_PP_/CLK}]
 set inputs [all_inputs -no_clocks]
 set outputs [get_ports {in_ready out_data* out_sof out_eol out_valid s_axi_awready s_axi_wready s_axi_bresp*
                         s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq scan_out*}]
-set_input_delay -clock core_clk -max [expr {4000 + 306.691}] $inputs
-set_input_delay -clock core_clk -min [expr {0 + 181.062}] $inputs
+set_input_delay -clock core_clk -max [expr {4000 + 286.606}] $inputs
+set_input_delay -clock core_clk -min [expr {0 + 165.773}] $inputs
 set_output_delay -clock core_clk -reference_pin $core_clk_reference -max 4000 $outputs
-set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 - 0.791}] $outputs
+set_output_delay -clock core_clk -reference_pin $core_clk_reference -min [expr {0 + 0.382}] $outputs
