@@ -17,6 +17,8 @@ module dbf_tb;
   // Limits
   localparam int LATENCY_LIMIT   = 20;
   localparam int SEARCH_PER_BIN  = 50;
+  localparam int PITCH_MIN       = 48;
+  localparam int PITCH_MAX       = 192;
   localparam int RESET_WAIT      = 400;
   localparam int STALL_LIMIT     = 400000;
   localparam int OUTPUT_WAIT     = 400000;
@@ -1022,7 +1024,7 @@ module dbf_tb;
       fail($sformatf("%0s: read %03h = %08h, expected %08h under mask %08h", what, address, data, value, mask));
   endtask
 
-  // Search watch: SEARCH_CYCLES within 50 cycles per bin after every completed search
+  // Search watch: SEARCH_CYCLES after every completed search
 
   bit watch_on;
   bit abort_is_error;
@@ -1050,18 +1052,40 @@ module dbf_tb;
   int check_high;
   int core_resets;
 
-  // 50 cycles a bin holds down to 160x90. A smaller frame gets the budget of the 160x90 frame that
-  // holds it, since the search never takes longer on a smaller frame.
-  function automatic int search_budget(input int width, input int height);
-    return SEARCH_PER_BIN * ((width > 160 ? width : 160) + (height > 90 ? height : 90));
+  // Bins of the searched frame, W + H at the size the core loaded
+  function automatic int search_bins(input int width, input int height);
+    return width + height;
   endfunction
 
-  // Bins of the search figure, where a frame below 160x90 counts as the 160x90 frame, as for the budget
-  function automatic int search_bins(input int width, input int height);
-    return (width > 160 ? width : 160) + (height > 90 ? height : 90);
+  // Planned length over the full pitch range: per axis a scaling pass over the words, then for every
+  // pitch the words, n/8 cycles of bucket scan and 8 of pipeline
+  function automatic int planned_search_cycles(input int width, input int height);
+    int words;
+    int total;
+    total = 0;
+    for (int axis = 0; axis < 2; axis++) begin
+      words = (axis == 0) ? (width + 7) / 8 : (height + 4) / 5;
+      total = total + words;
+      for (int pitch = PITCH_MIN; pitch <= PITCH_MAX; pitch++)
+        total = total + words + (pitch + 7) / 8 + 8;
+    end
+    return total;
+  endfunction
+
+  // The requirement is 50 cycles a bin. Below about 160x90 the planned length is longer than that, and
+  // the fail check and every wait for a search take the planned length there instead. The figure
+  // always divides by W + H, so small frames show against the requirement in the goal.
+  function automatic int search_bound(input int width, input int height);
+    int required;
+    int planned;
+    required = SEARCH_PER_BIN * search_bins(width, height);
+    planned = planned_search_cycles(width, height);
+    return (planned > required) ? planned : required;
   endfunction
 
   real worst_per_bin;
+  int  worst_width;
+  int  worst_height;
 
   // Every read of LOCK_STATUS, the watch's own and those of the tests, follows SEARCH_BUSY. A search
   // with an in_sof accepted while it was seen busy was aborted. One with an in_sof between the last
@@ -1091,8 +1115,8 @@ module dbf_tb;
         $display("dbf_tb: search of %0dx%0d aborted by in_sof after more than %0d cycles", busy_width,
                  busy_height, busy_last_cycle - busy_start_cycle);
         if (abort_is_error)
-          fail($sformatf("search aborted by in_sof after more than %0d cycles (budget %0d for %0dx%0d)",
-                         busy_last_cycle - busy_start_cycle, search_budget(busy_width, busy_height), busy_width,
+          fail($sformatf("search aborted by in_sof after more than %0d cycles (bound %0d for %0dx%0d)",
+                         busy_last_cycle - busy_start_cycle, search_bound(busy_width, busy_height), busy_width,
                          busy_height));
       end else if (sofs != busy_last_sof) begin
         searches_unsure = searches_unsure + 1;
@@ -1113,7 +1137,7 @@ module dbf_tb;
   task automatic search_watch();
     logic [31:0] status;
     logic [31:0] cycles_value;
-    int budget;
+    int bound;
     real per_bin;
     forever begin
       #(64 * cycle_ns);
@@ -1131,18 +1155,22 @@ module dbf_tb;
       end else if (check_pending) begin
         check_pending = 1'b0;
         axi_read(A_SEARCH_CYCLES, cycles_value);
-        budget = search_budget(check_width, check_height);
+        bound = search_bound(check_width, check_height);
         searches_checked = searches_checked + 1;
         per_bin = real'(cycles_value[19:0]) / real'(search_bins(check_width, check_height));
-        if (per_bin > worst_per_bin)
+        if (per_bin > worst_per_bin) begin
           worst_per_bin = per_bin;
-        $display("dbf_tb: search %0d of %0dx%0d: SEARCH_CYCLES %0d, budget %0d, busy seen for %0d to %0d cycles",
-                 searches_checked, check_width, check_height, cycles_value[19:0], budget, check_low, check_high);
+          worst_width = check_width;
+          worst_height = check_height;
+        end
+        $display("dbf_tb: search %0d of %0dx%0d: SEARCH_CYCLES %0d, %0.2f a bin, bound %0d, busy seen for %0d to %0d cycles",
+                 searches_checked, check_width, check_height, cycles_value[19:0], per_bin, bound, check_low,
+                 check_high);
         if (cycles_value[31:20] !== 12'd0)
           fail($sformatf("SEARCH_CYCLES has bits above 19: %08h", cycles_value));
-        if (int'(cycles_value[19:0]) > budget)
-          fail($sformatf("SEARCH_CYCLES %0d over the budget of %0d for %0dx%0d",
-                         cycles_value[19:0], budget, check_width, check_height));
+        if (int'(cycles_value[19:0]) > bound)
+          fail($sformatf("SEARCH_CYCLES %0d over the bound of %0d for %0dx%0d",
+                         cycles_value[19:0], bound, check_width, check_height));
         // the count may leave out the clear sweep after the search
         if (int'(cycles_value[19:0]) > check_high || int'(cycles_value[19:0]) + 300 < check_low)
           fail($sformatf("SEARCH_CYCLES %0d against a busy time of %0d to %0d cycles",
@@ -1794,12 +1822,11 @@ module dbf_tb;
 
   task automatic wait_quiet();
     logic [31:0] status;
-    int tries;
-    tries = 0;
+    int start;
+    start = cycle;
     do begin
       axi_read(A_LOCK_STATUS, status);
-      tries = tries + 1;
-      if (tries > 2000) begin
+      if (cycle - start > search_bound(core_width(), core_height()) + 1000) begin
         fail("search still busy before the register tests");
         break;
       end
@@ -2802,7 +2829,7 @@ module dbf_tb;
     axi_acquire();
     do begin
       axi_read(A_LOCK_STATUS, status);
-      if (cycle - start > search_budget(width, height) + 1000) begin
+      if (cycle - start > search_bound(clamp_width(12'(width)), clamp_height(12'(height))) + 1000) begin
         fail("search of a lock frame does not end");
         break;
       end
@@ -3028,7 +3055,7 @@ module dbf_tb;
     axi_acquire();
     do begin
       axi_read(A_LOCK_STATUS, status);
-      if (cycle - start > 20000) begin
+      if (cycle - start > search_bound(core_width(), core_height()) + 1000) begin
         fail($sformatf("%0s: search does not end", what));
         break;
       end
@@ -3498,6 +3525,8 @@ module dbf_tb;
     abort_is_error = 1'b0;
     searches_checked = 0;
     worst_per_bin = 0.0;
+    worst_width = 0;
+    worst_height = 0;
     searches_aborted = 0;
     busy_seen = 1'b0;
     searches_unsure = 0;
@@ -3682,8 +3711,11 @@ module dbf_tb;
         fail("no completed search was seen, SEARCH_CYCLES unchecked");
     end
 
-    if (searches_checked > 0)
+    // The goal judges the worst search of every run against 50 cycles a bin
+    if (searches_checked > 0) begin
+      $display("dbf_tb: worst search %0dx%0d at %0.2f cycles a bin", worst_width, worst_height, worst_per_bin);
       $display("FIGURE search_cycles_per_bin %0.2f", worst_per_bin);
+    end
 
     $display("dbf_tb: %0d cycles, %0d pairs in, %0d out, %0d frames, %0d searches checked, %0d aborted, %0d unsure, %0d notes",
              cycle, in_transfers, out_transfers, next_frame, searches_checked, searches_aborted, searches_unsure, notes);

@@ -839,7 +839,73 @@ def case_abort():
     frame(blanking(width, height))
     model = case.run(Phase(stimulus, [(dbf.IRQ_STATUS, 0x1F)], STATUS_CHECKS + IRQ_CHECK, note="locked"))
     expect_lock(model, grid_col, grid_row, model.settings, "abort, after")
+
+    # Batches of two whose second in_sof follows the first frame at once, after its last pair or cutting
+    # it short. The first frame starts no search, so the second must join the batch and not abort.
+    batch_pair(case, 7006, cut_rows=None)
+    batch_pair(case, 7010, cut_rows=5)
     return case
+
+
+def batch_pair(case, seed, cut_rows):
+    width, height = 32, 10
+    grid = (64, 0)
+    where = "abort, batch pair" + ("" if cut_rows is None else f" cut after {cut_rows} rows")
+    regs = [(dbf.IRQ_STATUS, 0x3F), (dbf.GEOM_STATUS, 0xF), (dbf.FRAME_SIZE, frame_size(width, height)),
+            (dbf.CTRL, ctrl(deblock=False, dering=False)),
+            (dbf.SEARCH_CTRL, search_ctrl(frames=2, harmonic=4, hyst=3, lock=1, unlock=1, ratio=8)),
+            (dbf.IRQ_ENABLE, dbf.SEARCH_DONE | dbf.SEARCH_ABORT), (dbf.UPDATE, 1)]
+
+    # The pair after a core reset, so that the first frame opens the batch on an unlocked block
+    stimulus = Stimulus()
+    first = picture(width, height, seed, grid, grid)
+    second = picture(width, height, seed + 1, grid, grid)
+    if cut_rows is None:
+        stimulus.frame(first)
+    else:
+        for y in range(cut_rows):
+            stimulus.line(first[y], sof=y == 0)
+        stimulus.frames += 1
+        first = np.concatenate([first[:cut_rows], np.repeat(first[cut_rows - 1:cut_rows], height - cut_rows, 0)])
+    stimulus.frame(second)
+    stimulus.wait(blanking(width, height))
+    searches = len(case.model.search_log)
+    model = case.run(Phase(stimulus, regs, STATUS_CHECKS + GEOMETRY_CHECKS + IRQ_CHECK, core_reset=True,
+                           note="batch pair" + ("" if cut_rows is None else ", early in_sof")))
+    if (len(model.search_log) != searches + 1 or model.irq_status & dbf.SEARCH_ABORT
+            or not model.irq_status & dbf.SEARCH_DONE):
+        raise AssertionError(f"{where}: expected one search over both frames, not aborted")
+    if not (model.col_lock.locked and model.row_lock.locked):
+        raise AssertionError(f"{where}: the search locked no grid")
+
+    # The grids read back must show a frame left out of the sum
+    def winners(*frames):
+        settings = model.settings
+        bins = [dbf.detector_histograms(dbf.unpack_pairs(words)[0], settings) for words in frames]
+        results = (dbf.grid_search(sum(b[axis] for b in bins), settings, dbf.AxisLock()) for axis in range(2))
+        return tuple((result.pitch, result.phase, result.strong) for result in results)
+
+    if winners(first, second) in (winners(first), winners(second)):
+        raise AssertionError(f"{where}: one frame alone would lock the same grids as the pair")
+
+    # A frame on the new lock, deblocked and not accumulated
+    stimulus = Stimulus()
+    words = picture(width, height, seed + 2, grid, grid)
+    stimulus.frame(words)
+    stimulus.wait(20)
+    model = case.run(Phase(stimulus, [(dbf.IRQ_STATUS, 0x3F), (dbf.CTRL, ctrl(dering=False, search=False)),
+                                      (dbf.UPDATE, 1)],
+                           STATUS_CHECKS + IRQ_CHECK, note="frame on the batch's lock"))
+    grids = (model.frame.col_grid, model.frame.row_grid)
+    if grids != ((model.col_lock.pitch, model.col_lock.phase), (model.row_lock.pitch, model.row_lock.phase)):
+        raise AssertionError(f"{where}: the next frame does not run on the lock")
+    luma, cb, cr = dbf.unpack_pairs(words)
+    for axis in range(2):
+        unmarked = list(grids)
+        unmarked[axis] = None
+        if all(np.array_equal(a, b) for a, b in zip(dbf.filter_frame(luma, cb, cr, model.settings, *grids),
+                                                    dbf.filter_frame(luma, cb, cr, model.settings, *unmarked))):
+            raise AssertionError(f"{where}: the locked grid of axis {axis} leaves the next frame unchanged")
 
 
 def case_small_search():
@@ -858,6 +924,19 @@ def case_small_search():
                 (dbf.UPDATE, 1)] if index == 0 else []
         model = case.run(Phase(stimulus, regs, STATUS_CHECKS, note=f"grid {grid_col}"))
         expect_lock(model, grid_col, grid_row, model.settings, f"small_search phase {index}")
+
+    # One frame at each smaller size, searched over the full pitch range, for the search time per bin
+    grid_col, grid_row = phases[0]
+    for size in ((16, 8), (64, 36), (96, 54), (128, 72)):
+        stimulus = Stimulus()
+        stimulus.frame(picture(*size, next(seeds), grid_col, grid_row))
+        stimulus.wait(blanking(*size))
+        searches = len(model.search_log)
+        regs = [(dbf.IRQ_STATUS, 0x3F), (dbf.FRAME_SIZE, frame_size(*size)), (dbf.UPDATE, 1)]
+        model = case.run(Phase(stimulus, regs, STATUS_CHECKS + IRQ_CHECK, note=f"{size[0]} x {size[1]}"))
+        if (len(model.search_log) != searches + 1 or dbf.search_range(model.settings) != (48, 192)
+                or model.settings.search_frames != 1):
+            raise AssertionError(f"small_search {size}: expected one search over the full range")
     return case
 
 
