@@ -4,8 +4,10 @@ Solapur-DBF integration notes
 The block is hardened flat, with its clock tree, scan chains and power grid inside. The top sees one
 hard macro of 345.60 x 172.80 um with its pins on M4 and M5 and its supply straps on M9. This document
 gives what chip integration needs beyond the ports and registers, which are in the interface document.
-Every figure below comes from the release 1.3 layout, a full layout of the RTL with register interface
-revision 2 by release 1.1's flow (``runs/10-release-1.3.rst``), unless it names another run.
+Every figure below comes from the release 1.4 layout, a full layout of commit ec6f81b with release
+1.3's flow and constraints, unless it names another run. The figures of a sign-off run (the worst
+slacks, the coupling estimate, power and IR drop, and the timer correlation) have not been measured
+on this layout yet, so those given here come from earlier runs.
 
 Hand-off views
 --------------
@@ -13,9 +15,9 @@ Hand-off views
 The views are written from the final layout and its GDS, so every view describes the database that
 the sign-off command judges. ``make handoff`` writes them from ``build/dbf/final.def`` into
 ``build/dbf/handoff/``. The small views are committed under ``handoff/``, and the large ones are
-represented there by their SHA-256 sums. Release 1.3's LEF differs from that of releases 1.1 and 1.2
-in the places of 121 pins along their edges (section Pins and layers). The outline, the layers, the
-straps and the keep-outs are unchanged.
+represented there by their SHA-256 sums. Release 1.4's LEF differs from release 1.3's in the places
+of 89 pins along their edges (section Pins and layers). The outline, the layers, the straps and the
+keep-outs are unchanged.
 
 ==============================  ===========  =========  ==========================================================
 file                            corner       committed  contents
@@ -49,22 +51,33 @@ edge       layer   pins    ports                                                
 =========  ======  ======  ==============================================================  ================
 west       M4      44      ``in_data``, ``in_sof``, ``in_eol``, ``in_valid``,              y 53.3 to 74.0
                            ``in_ready``
-east       M4      44      ``out_data``, ``out_sof``, ``out_eol``, ``out_valid``,           y 86.0 to 110.0
+east       M4      44      ``out_data``, ``out_sof``, ``out_eol``, ``out_valid``,           y 89.7 to 114.0
                            ``out_ready``
 south      M5      111     ``core_clk`` (x 173.1), ``core_rst_n``, every ``s_axi_*``,       x 2.0 to 173.1
-                           ``irq`` and ``axi_clk_out`` (x 81.3)
-north      M5      34      ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``         x 2.0 to 343.4
+                           ``irq`` and ``axi_clk_out`` (x 81.2)
+north      M5      34      ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``         x 2.0 to 343.5
 =========  ======  ======  ==============================================================  ================
 
 The west pins stand 0.48 um apart, from ``in_ready`` at y 74.0 um through ``in_valid``, ``in_sof``,
 ``in_eol`` and ``in_data[0]`` down to ``in_data[39]`` at y 53.3 um. In release 1.0 they stood at y 102.8
 to 112.7 um, beside the histogram macros; release 1.1 moves them down the edge, below those macros, so
 that the port registers can stand beside them. The other pins are placed by the place-and-route
-tool on their edges and within the spans above. In release 1.3 it moved 121 of them, against releases
-1.1 and 1.2: all 44 east pins, from y 78.0 to 100.4 um to y 86.0 to 110.0 um, 60 south pins (AXI pins and
-``axi_clk_out``) by up to 2.0 um, ``test_mode`` by 3.9 um, and the scan
-outputs by under 1 um except ``scan_out[1]``, which moved 41.6 um east. Each
-pixel port register stands within 20 um of its pin (``make check-ports``), so a pixel bit is
+tool on their edges and within the spans above. In release 1.4 it moved 89 of them against release
+1.3, each along its own edge:
+
+=====  =====  ===========================================================================
+edge   moved  pins and distance
+=====  =====  ===========================================================================
+west   0
+east   43     every pin but ``out_data[29]``, by up to 20.8 um. The span was y 86.0 to
+              110.0 um in release 1.3.
+south  29     28 ``s_axi_*`` pins and ``axi_clk_out``, by up to 1.2 um
+north  17     the 16 ``scan_out`` pins, by under 1 um except ``scan_out[1]`` and
+              ``scan_out[3]``, which moved 41.1 and 42.3 um west, and ``test_mode``, 2.3 um
+              west
+=====  =====  ===========================================================================
+
+Each pixel port register stands within 20 um of its pin (``make check-ports``), so a pixel bit is
 registered at the block's edge.
 
 The AXI4-Lite pins sit together in the western half of the south edge, next to ``axi_clk_out``, so
@@ -94,8 +107,8 @@ outside the die. The abstract holds no antenna data.
 Clock entry and port budgets
 ----------------------------
 
-``core_clk`` feeds one tree that reaches 14,233 flops and the 24 SRAMs. The SRAMs are clocked 27 to
-42 ps ahead of the flops' mean at SS, and ``axi_clk`` is derived inside by a divider that the tree
+``core_clk`` feeds one tree that reaches 14,233 flops and the 24 SRAMs. The SRAMs are clocked 28 to
+44 ps ahead of the flops' mean at SS, and ``axi_clk`` is derived inside by a divider that the tree
 clocks from its root net through delay buffers, so that the ``axi_clk`` flops come level with the
 ``core_clk`` flops at SS. ``axi_clk_out`` drives the divided clock out for the SoC's AXI master.
 
@@ -105,19 +118,19 @@ Insertion delays from the ``core_clk`` pin, with the port's driver as the SDC se
 ============================  ===================  ===================
 clock, sinks                  SS min / mean / max  FF min / mean / max
 ============================  ===================  ===================
-core_clk flops                272.7 / 285.9 /      167.1 / 187.7 /
-                              299.6 ps             204.6 ps
-pixel-stream port registers   282.6 / 291.3 /      189.9 / 197.4 /
-                              299.6 ps             204.6 ps
-core_clk SRAMs                240.5 to 260.4 ps    155.5 to 171.2 ps
-axi_clk flops                 278.6 / 284.2 /      170.5 / 176.6 /
-                              286.6 ps             179.1 ps
+core_clk flops                253.1 / 269.3 /      162.0 / 174.8 /
+                              281.0 ps             187.5 ps
+pixel-stream port registers   269.1 / 270.9 /      178.4 / 180.7 /
+                              272.6 ps             182.9 ps
+core_clk SRAMs                223.6 to 242.5 ps    145.9 to 159.5 ps
+axi_clk flops                 274.2 / 277.6 /      168.3 / 171.1 /
+                              286.3 ps             179.8 ps
 ============================  ===================  ===================
 
 The pixel-stream port registers are the 87 flops that capture ``in_data``, ``in_sof``, ``in_eol`` and
 ``in_valid`` and drive ``in_ready`` and the ``out_*`` outputs, each alone in its port's cone.
 ``out_ready`` has no register of its own: it steers the output FIFO through logic. The clock report's
-count of registers on port paths (2,094) is wider: every register behind an input other than the
+count of registers on port paths (2,092) is wider: every register behind an input other than the
 clock, the reset, AXI and test inputs among them, and every register ahead of an output.
 
 The pixel, reset and test ports count from the clock at the block's own registers, that is from the
@@ -142,8 +155,8 @@ AXI outputs                                           axi_clk_out               
 
 In ``dbf_func.sdc`` each input budget has the clock arrival added as a number, the late arrival at SS
 to ``-max`` and the early one at FF to ``-min``. For example, an ``in_data`` bit must reach its pin by
-612 + 305.47 ps after the clock edge enters ``core_clk`` at SS (``-max``), and may change from
-175.32 ps after it at FF (``-min``). The arrival counts the driver that the SDC puts on ``core_clk``.
+612 + 288.36 ps after the clock edge enters ``core_clk`` at SS (``-max``), and may change from
+163.11 ps after it at FF (``-min``). The arrival counts the driver that the SDC puts on ``core_clk``.
 The outputs keep ``-reference_pin``, as explained below. The registers and their arrival (``make
 handoff``):
 
@@ -151,14 +164,14 @@ handoff``):
 mode    use      register (clock pin)                                             arrival, early to late  mean of the
                                                                                                           registers
 ======  =======  ===============================================================  ======================  ===========
-func    SS pick  ``u_window.g_line[0].u_reader.u_buffer.wdata_q[23]``             266.26 to 305.47 ps     285.87 ps
-func    FF pick  ``u_core_settings.settings[34]``                                 175.32 to 200.02 ps     187.67 ps
-shift   SS pick  ``u_window.g_line[1].u_reader.u_fifo.pixel[6][13]``              266.92 to 306.69 ps     286.80 ps
-shift   FF pick  ``u_grid.u_col_hist.pending[62]``                                181.06 to 206.07 ps     193.57 ps
+func    SS pick  ``u_output.store[16][22]``                                       250.19 to 288.36 ps     269.27 ps
+func    FF pick  ``u_grid.u_detector.score_sol``                                  163.11 to 186.53 ps     174.82 ps
+shift   SS pick  ``u_output.store[15][38]``                                       249.33 to 286.61 ps     267.97 ps
+shift   FF pick  ``u_window.edge_first_x[10]``                                    165.77 to 189.64 ps     177.71 ps
 ======  =======  ===============================================================  ======================  ===========
 
 The outputs of each mode refer to its SS pick, and their ``-min`` budgets add the gap between that
-register's early arrival at FF and the FF pick's: 179.15 - 175.32 = +3.82 ps in func and -0.79 ps in
+register's early arrival at FF and the FF pick's: 166.31 - 163.11 = +3.20 ps in func and +0.38 ps in
 shift.
 
 In shift, at 100 MHz, every port has 4000 ps for setup and 0 for hold against ``core_clk``, which
@@ -188,7 +201,8 @@ same spread between early and late, and left 1.209 ps at the scan outputs on rel
 where they did not, so the SDCs take the early arrivals since release 1.2. The reference keeps its share of
 the clock path with each launching register, so the timer's removal of common path pessimism still
 applies. The place-and-route tool's own timer reads reference pins differently: there a reference
-other than the pick moved output slacks by up to 35 ps. Time the outputs in OpenROAD or OpenSTA.
+other than the pick moved output slacks by up to 35 ps in run 06, on the layout of release 1.0. Time
+the outputs in OpenROAD or OpenSTA.
 
 Hand-off SDC check
 ^^^^^^^^^^^^^^^^^^
@@ -196,16 +210,17 @@ Hand-off SDC check
 ``make handoff`` times the final layout under the project SDC and under the hand-off SDC, one session
 each, for setup at SS and hold at FF in both modes. The worst slack of every path group and of every
 input and output port must agree within 1 ps, and a port with no check in one must have none in the
-other. Results of ``make handoff`` on release 1.3's layout, rounded to 0.001 ps:
+other. Results of ``make handoff`` on release 1.4's layout, rounded to 0.001 ps:
 
-======  =====  ======  ===========  =====  ==================  =======================
+======  =====  ======  ===========  =====  ==================  ================================
 mode    check  corner  path groups  ports  largest difference  where
-======  =====  ======  ===========  =====  ==================  =======================
-func    setup  SS      3            233    0.000 ps            every port
-func    hold   FF      3            233    0.001 ps            ``out_data[24]``
+======  =====  ======  ===========  =====  ==================  ================================
+func    setup  SS      3            233    0.001 ps            group ``core_clk`` and seven
+                                                               ``in_data`` bits
+func    hold   FF      3            233    0.000 ps            every port
 shift   setup  SS      1            233    0.000 ps            every port
-shift   hold   FF      1            233    0.000 ps            every port
-======  =====  ======  ===========  =====  ==================  =======================
+shift   hold   FF      1            233    0.001 ps            134 ports
+======  =====  ======  ===========  =====  ==================  ================================
 
 The worst slacks themselves are those of the sign-off run, for example +63.39 ps for setup of
 ``core_clk`` at SS and +6.13 ps for hold at FF in func.
@@ -217,6 +232,9 @@ header check failing on a view that holds a path.
 
 Timer correlation
 -----------------
+
+Every figure of this section is release 1.2's. ``make timer-correlation`` compares against a sign-off
+run of the same layout and has not been run on the layouts of releases 1.3 and 1.4.
 
 ``make port-paths`` and the sign-off command time the layout in the same OpenSTA, and on release
 1.2's layout they read the same wires: the sign-off command's own extraction at FF matches
@@ -316,7 +334,7 @@ the top. The session extracts the wires, writes the SPEF and reads it back, so t
 exactly the parasitics that are handed off. The model is timed from a copy of the functional SDC
 without ``set_driving_cell``, because it would otherwise count the driver of the ``core_clk`` port into
 every arc. The clock report does count that driver, so its insertion delays lie above the model's clock
-tree path by about 27 ps at SS and 10 ps at FF.
+tree path by the driver's delay, which was about 27 ps at SS and 10 ps at FF on the run 05 layout.
 
 Scan chains
 -----------
@@ -382,11 +400,15 @@ nets whose delay coupling moves most (``reports/coupling.txt``).
 ==================  ================  ================
 check               plain             with coupling
 ==================  ================  ================
-setup, SS, func     +57.7 ps          +10.9 ps
-setup, SS, shift    +5379.6 ps        +5183.5 ps
-hold, FF, func      +6.1 ps           +4.4 ps
-hold, FF, shift     +6.1 ps           +4.4 ps
+setup, SS, func     +44.1 ps          -33.5 ps
+setup, SS, shift    +5412.1 ps        +5189.2 ps
+hold, FF, func      +7.4 ps           +3.0 ps
+hold, FF, shift     +7.4 ps           +5.7 ps
 ==================  ================  ================
+
+With coupling, two ends of setup at SS in func miss by 33.5 ps each (-67.0 ps in all). Both are scan
+inputs (SI) of line 0 SRAM capture flops, and the worst path starts at ``scan_in[15]``. Without
+coupling the same two ends have +107.1 and +112.8 ps.
 
 The place-and-route tool's timer reads the port budgets' reference about 24 ps apart from the sign-off
 timer, so ``make coupling-estimate`` adds the coupling change at each end to the sign-off command's
@@ -403,7 +425,7 @@ hold, FF, shift     +4.4 ps      the same pin
 Every end stands at zero or above. In release 1.0 the ``in_data`` inputs lacked up to 1.7 ps of hold
 and 4.1 ps of setup by this estimate, since their port registers stood up to 207 um from the pins;
 with the registers at the pins their worst end with coupling is +4.6 ps of hold. The largest coupling
-delays at SS are on the outputs of the line buffers' SRAM capture flops, which drive 40 to 60 um of
+delays at SS are on the outputs of the line buffers' SRAM capture flops, which drive 37 to 66 um of
 wire.
 
 Coupling stays outside the sign-off command's timing, so these figures come from the place-and-route
@@ -430,9 +452,8 @@ TIELOx1        1      holds the flops', AO22s' and buffers' inputs low
 TIEHIx1        1      holds the inverters', NAND2s' and NOR2s' inputs high
 =============  =====  ==================================================================
 
-The 1,026 cells take 129.1 um2, 1.08% of the standard-cell area. All of them are free in release 1.3,
-whose layout is new (release 1.2's ECO used 19 in its own layout), and ``spares.txt`` lists them
-all. They are placed after the scan
+The 1,026 cells take 129.1 um2, 1.09% of the standard-cell area. All of them are free in release 1.4,
+whose layout is new, and ``spares.txt`` lists them all. They are placed after the scan
 chains are stitched, fixed and marked dont_touch in every later stage, so no repair moves or removes
 them and none of their flops is on a chain or on the clock tree. With these ties every output rests
 low, and the outputs are left open. They
@@ -559,13 +580,13 @@ Generated clock on a stand-in pin
 The functional constraints define ``axi_clk`` on the output pin of whatever drives the net
 ``axi_clk``. Synthesis reads them before it maps the logic, when the net has two drivers in its
 view, the output pin of the kept module ``u_clock_div`` and a stand-in for the still unmapped test
-mux (``u_clock_div/_logic2068_/Y`` in release 1.3's log). The stand-in has no counterpart in the
-netlist, hence the warning. In release 1.3's synthesized netlist the net is driven by pin Y of
-``_121513_``, an OA222x2 that forms the test mux, and keeps its name because synthesis is told to keep
+mux (``u_clock_div/_logic2068_/Y`` in release 1.4's log). The stand-in has no counterpart in the
+netlist, hence the warning. In release 1.4's synthesized netlist the net is driven by pin Y of
+``_122206_``, an OA222x2 that forms the test mux, and keeps its name because synthesis is told to keep
 it. Synthesis still times ``axi_clk``. Queried after mapping on release 1.1's netlist, with ideal
 clocks, it put the clock on 387 registers, the same 387 that that layout's clock report counted, with
-these worst paths (the query was not repeated on release 1.3's netlist, whose clock report counts 389
-``axi_clk`` flops):
+these worst paths (the query was not repeated on the netlists of releases 1.3 and 1.4, whose clock
+reports count 389 ``axi_clk`` flops):
 
 =====================  ==========  ==========================================================================
 clocks                 slack       worst path
@@ -578,10 +599,10 @@ axi_clk to axi_clk     +1252.3 ps  ``u_regs.u_slave.read_word[6]`` to ``u_regs.u
 
 The estimate report (``synth_estimate.txt``) gives the period of ``core_clk`` alone, and its latest
 paths all lie in ``core_clk``, so it cannot show this by itself. Layout and sign-off read the same
-constraint on the mapped netlist, where the query finds the one pin ``_121513_/Y``. The clock tree
+constraint on the mapped netlist, where the query finds the one pin ``_122206_/Y``. The clock tree
 stage finds the divider from that pin and levels ``axi_clk`` with ``core_clk``, and the sign-off
 command's copy of the constraints defines ``axi_clk`` on the mux's output at SS, TT and FF, with
-``core_clk`` stopped at the mux's two bypass inputs. Release 1.1 therefore needs no fix. A test mux
+``core_clk`` stopped at the mux's two bypass inputs. The flow therefore needs no fix. A test mux
 instantiated as a kit cell, as the clock gates are, would give synthesis a cell to keep by name, but
 it changes the netlist and waits for a later release.
 
@@ -589,8 +610,9 @@ Determinism and renewal
 -----------------------
 
 The release run's clean-clone build gave the committed sums of every large view, and its final DEF
-was byte-identical to a separate build of the same inputs. Earlier, three runs of ``make handoff`` on
-the run 05 layout gave the same bytes for every view, the Liberty
+was byte-identical to a separate build of the same inputs. Two builds of release 1.4's layout from
+the committed files gave the same DEF and GDS, whose sums are committed. Earlier, three runs of
+``make handoff`` on the run 05 layout gave the same bytes for every view, the Liberty
 models and the SPEF files included, although the sign-off command allows the Liberty models to differ
 by 1%. The hand-off SDCs took their present form in the last of the three. The writers' own header lines, which name the writing program and
 its build, are replaced by one line saying that ``make handoff`` generated the file, and the target
