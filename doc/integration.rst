@@ -5,9 +5,8 @@ The block is hardened flat, with its clock tree, scan chains and power grid insi
 hard macro of 345.60 x 172.80 um with its pins on M4 and M5 and its supply straps on M9. This document
 gives what chip integration needs beyond the ports and registers, which are in the interface document.
 Every figure below comes from the release 1.4 layout, a full layout of commit ec6f81b with release
-1.3's flow and constraints, unless it names another run. The figures of a sign-off run (the worst
-slacks, the coupling estimate, power and IR drop, and the timer correlation) have not been measured
-on this layout yet, so those given here come from earlier runs.
+1.3's flow and constraints, unless it names another run. The sign-off figures come from the recorded
+run of ``runs/11-release-1.4.rst``.
 
 Hand-off views
 --------------
@@ -222,8 +221,8 @@ shift   setup  SS      1            233    0.000 ps            every port
 shift   hold   FF      1            233    0.001 ps            134 ports
 ======  =====  ======  ===========  =====  ==================  ================================
 
-The worst slacks themselves are those of the sign-off run, for example +63.39 ps for setup of
-``core_clk`` at SS and +6.13 ps for hold at FF in func.
+The worst slacks themselves are those of the sign-off run, for example +16.01 ps for setup of
+``core_clk`` at SS and +7.37 ps for hold at FF in func.
 
 ``make handoff-broken`` shows the check failing when the ``in_data`` input budget of the func SDC is
 moved 5 ps later. Every ``in_data``, ``in_sof``, ``in_eol`` and ``in_valid`` port then differs
@@ -371,8 +370,9 @@ Estimates
 - The SRAM macros have a typical view only, which serves both corners under the SDC's 10% derate.
   Every figure of a path through an SRAM is therefore an estimate, in the model as in the block's own
   reports.
-- Power is 99.3 mW at typical, 75.6 mW of it in the SRAMs, and static IR drop is 0.87% (recorded run,
-  ``runs/08-port-registers.rst``). Both rest on the SRAMs' typical view and are estimates.
+- Power is 98.65 mW at typical, 22.6 mW of it in the standard cells and the rest in the SRAMs, and
+  static IR drop is 0.94% (recorded run, ``runs/11-release-1.4.rst``). Both rest on the SRAMs'
+  typical view and are estimates.
 - The kit's extraction rules hold a single RC model, so the two SPEF files carry the same values. The
   corners differ in their cell libraries alone.
 - The SPEF files and the Liberty models come from the place-and-route tool's extraction, and the clock
@@ -410,23 +410,27 @@ With coupling, two ends of setup at SS in func miss by 33.5 ps each (-67.0 ps in
 inputs (SI) of line 0 SRAM capture flops, and the worst path starts at ``scan_in[15]``. Without
 coupling the same two ends have +107.1 and +112.8 ps.
 
-The place-and-route tool's timer reads the port budgets' reference about 24 ps apart from the sign-off
-timer, so ``make coupling-estimate`` adds the coupling change at each end to the sign-off command's
-own slack there (``runs/09``):
+The place-and-route tool's timer and the sign-off timer differ by tens of picoseconds at some ends,
+so ``make coupling-estimate`` adds the coupling change at each end to the sign-off command's own
+slack there (``runs/11``):
 
 ==================  ===========  ====================================================
 check               estimate     worst end
 ==================  ===========  ====================================================
-setup, SS, func     +16.5 ps     ``core_rst_n`` into ``u_input.in_ready``
-hold, FF, func      +4.4 ps      a write-data pin of a line 1 SRAM
-hold, FF, shift     +4.4 ps      the same pin
+setup, SS, func     -61.6 ps     the SI pin of ``u_window.g_line[0]`` SRAM capture flop
+                                 ``rdata[23]`` of macro 0, from a scan hop
+hold, FF, func      +5.1 ps      write-data pin 16 of a column histogram SRAM
+hold, FF, shift     +5.1 ps      the same pin
 ==================  ===========  ====================================================
 
-Every end stands at zero or above. In release 1.0 the ``in_data`` inputs lacked up to 1.7 ps of hold
-and 4.1 ps of setup by this estimate, since their port registers stood up to 207 um from the pins;
-with the registers at the pins their worst end with coupling is +4.6 ps of hold. The largest coupling
-delays at SS are on the outputs of the line buffers' SRAM capture flops, which drive 37 to 66 um of
-wire.
+Hold holds at every end. Setup at SS in func does not: 28 ends fall below zero, 5 scan inputs (SI)
+down to -61.6 ps and 23 data inputs down to -9.0 ps, among them ``u_output.fifo_count[2]``, the row
+histogram's ``row_word`` and ten ``in_data`` port registers at -0.0 to -2.0 ps. At each of these ends
+the place-and-route tool's plain slack stands about 28 ps above the sign-off slack, so the crosstalk
+stage, which aims at 20 ps with coupling in that timer, left them short. The item is open in
+``signoff/pending``. In func the SI pins take nothing while ``scan_en`` is 0, but they are timed as
+any other end. The largest coupling delays at SS are on the outputs of the line buffers' SRAM capture
+flops, which drive 37 to 66 um of wire.
 
 Coupling stays outside the sign-off command's timing, so these figures come from the place-and-route
 tool's own timer and are estimates.

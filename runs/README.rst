@@ -38,6 +38,10 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 10    37611c3          record     +34.7        0.0        +7.4 fast   none      0      77,527 cells, 11,931 um2; full
                                                                                        re-spin with revision 2; SIGNOFF
                                                                                        PASS recorded
+11    dd8ea54          record     +16.0        0.0        +7.4 fast   none      0      76,438 cells, 11,823 um2; the
+                                                                                       accumulation repair; SIGNOFF OPEN
+                                                                                       recorded, the grid search goal
+                                                                                       listed
 ====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
 
 * ``01-trial-placement.rst``: first whole-design synthesis and placement; SIGMA_COLS, the Vt choice and the
@@ -57,6 +61,8 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
   the port-paths sessions, and the recorded and release sign-off runs of release 1.2.
 * ``10-release-1.3.rst``: revision 2 in the RTL, the clock tree changes of the re-spin, the recorded
   sign-off run of release 1.3 and the open coupling estimate.
+* ``11-release-1.4.rst``: the grid's accumulation of a frame without blanking, the search figure per bin
+  of the searched frame and its miss below about 185 bins, and the recorded sign-off run of release 1.4.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run signoff/NAME.toml --record``) and holds the main
 figures against which later runs are compared: release 1.1's layout of run 08 under ``dbf``, and release 1.2's ECO
