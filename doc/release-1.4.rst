@@ -72,8 +72,6 @@ What is open
   stands in ``signoff/pending``.
 * Mutants 20 and 91 survive in the sign-off command's count. The project's proofs in ``tb/formal`` show
   that neither changes an output.
-* The timer correlation of the integration notes is release 1.2's, since ``make timer-correlation`` was
-  not run on this layout.
 
 Views and sums
 --------------

@@ -136,7 +136,16 @@ below zero the tool's plain setup slack stands about 28 ps above the sign-off sl
 leaves these ends short. The cause of the gap was not investigated, and the flow was not changed in
 this release. The item stays in ``signoff/pending``.
 
+Timer correlation
+-----------------
+
+``make timer-correlation`` against the record run's tables put every internal hold end within 0.01 ps
+of sign-off in all five sessions. At the inputs the sessions that read the SDC before the wires stand
+11.12 ps (func) and 1.14 ps (shift) below sign-off, and the shift session with the wires first but
+the kit's clock gate files 5.14 ps above it; every input keeps at least 27.98 ps of hold in each
+session (integration notes, section Timer correlation).
+
 Not run
 -------
 
-``make timer-correlation`` and ``make port-paths`` were not run on this layout.
+``make port-paths`` was not run on this layout.
