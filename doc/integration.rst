@@ -635,9 +635,9 @@ it changes the netlist and waits for a later release.
 Determinism and renewal
 -----------------------
 
-The release run's clean-clone build gave the committed sums of every large view, and its final DEF
-was byte-identical to a separate build of the same inputs. Two builds of release 1.4's layout from
-the committed files gave the same DEF and GDS, whose sums are committed. Earlier, three runs of
+Release 1.4's layout was built three times from committed files, twice in clean clones with an
+empty build folder (the second in the release run). Each gave the same DEF and GDS, and the release
+run's ``make handoff`` gave the committed sums of every large view. Earlier, three runs of
 ``make handoff`` on the run 05 layout gave the same bytes for every view, the Liberty
 models and the SPEF files included, although the sign-off command allows the Liberty models to differ
 by 1%. The hand-off SDCs took their present form in the last of the three. The writers' own header lines, which name the writing program and

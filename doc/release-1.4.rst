@@ -7,6 +7,9 @@ replaces release 1.2 for integration. Release 1.3 went through a recorded sign-o
 released, so this document covers every change since release 1.2. The block is not signed off: the
 recorded sign-off run of the layout of commit ec6f81b ended in SIGNOFF OPEN, with every check passed but
 the goal on the grid search, which frames below about 185 bins miss (``runs/11-release-1.4.rst``).
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 0dc53ea rebuilt the same layout and
+views, passed the project's checks and every check of the sign-off command but that goal, and ended in
+SIGNOFF FAIL, since the release bars fail an open item.
 
 What changed since release 1.2
 ------------------------------

@@ -136,6 +136,27 @@ below zero the tool's plain setup slack stands about 28 ps above the sign-off sl
 leaves these ends short. The cause of the gap was not investigated, and the flow was not changed in
 this release. The item stays in ``signoff/pending``.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10`` in a clean clone of commit 0dc53ea with an
+empty build folder took 45 minutes. The layout came out as in the work build (DEF 32d1a6fb..., GDS
+8b6193b6..., a third build alike), ``make handoff`` found the five large views equal to the committed
+sums, and the project's checks passed: check-targets 8 of 8, check-ports, scan-shift, four-state,
+the nine proofs, equivalence of the placed netlist and two 4K frames. The sign-off command then applied
+the release bars, under which an open item fails:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail bench_max_search_cycles_per_bin: 227.58 (at most 50) [open: ...]
+   PASS  faults       11 of 11 items passed, 505 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL dbf (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+Every other check passed, the two release faults and the comparison with the recorded figures
+included, so release 1.4 is not released with the release bars.
+
 Timer correlation
 -----------------
 

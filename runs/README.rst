@@ -42,6 +42,10 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
                                                                                        accumulation repair; SIGNOFF OPEN
                                                                                        recorded, the grid search goal
                                                                                        listed
+11    0dc53ea          release    +16.0        0.0        +7.4 fast   none      0      the same layout rebuilt in a clean
+                                                                                       clone; SIGNOFF FAIL with the
+                                                                                       release bars on the listed goal
+                                                                                       alone
 ====  ===============  =========  ===========  =========  ==========  ========  =====  ==================================
 
 * ``01-trial-placement.rst``: first whole-design synthesis and placement; SIGMA_COLS, the Vt choice and the
