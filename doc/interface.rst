@@ -112,7 +112,7 @@ offset  name            access  reset        fields
 ======  ==============  ======  ===========  =================================================================
 0x000   ID              RO      0x44424602   block identifier, register interface revision 2
 0x004   CTRL            RW, sh  0x0000000B   [0] DEBLOCK_EN, [1] DERING_EN, [2] BYPASS, [3] SEARCH_EN
-0x008   UPDATE          W1      0            [0] writing 1 requests a load at the next in_sof; reads 1 while
+0x008   UPDATE          W1      1            [0] writing 1 requests a load at the next in_sof; reads 1 while
                                              the load is pending
 0x00C   FRAME_SIZE      RW, sh  0x08700F00   [11:0] WIDTH (3840), [27:16] HEIGHT (2160)
 0x010   DETECT          RW, sh  0x00A00004   [9:0] DET_THR (4), [25:16] EDGE_THR (160)
@@ -128,7 +128,8 @@ offset  name            access  reset        fields
                                              [27:20] STRENGTH_RATIO (16)
 0x030   MANUAL_COL      RW, sh  0x00004000   [0] EN, [15:8] PITCH (64), [23:16] PHASE (0), in eighths
 0x034   MANUAL_ROW      RW, sh  0x00004000   as MANUAL_COL, for rows
-0x040   LOCK_STATUS     RO      0            [0] COL_LOCKED, [1] ROW_LOCKED, [2] SEARCH_BUSY
+0x040   LOCK_STATUS     RO      0            [0] COL_LOCKED, [1] ROW_LOCKED, [2] SEARCH_BUSY (a search is
+                                             running)
 0x044   COL_GRID        RO      0            [7:0] locked pitch, [15:8] locked phase (0 when unlocked)
 0x048   ROW_GRID        RO      0            as COL_GRID, for rows
 0x04C   MEASURED_SIZE   RO      0            [11:0] width, [27:16] lines of the last completed frame
@@ -145,10 +146,14 @@ likewise.
 
 FRAME_DONE is set when the last pair of a frame enters the output FIFO, SEARCH_DONE when a search has finished and
 the lock has been updated, SEARCH_ABORT when an in_sof aborted a search, LOCK_CHANGE when either axis locks, unlocks
-or changes its locked grid, GEOM_ERROR whenever a GEOM_STATUS bit is set, and UPDATE_DONE when the core takes a
-load (see the UPDATE rule below). irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both, and comes
-from a flop on axi_clk. Every IRQ_STATUS bit and irq take their new values at the same axi_clk edge, so irq rises
-at the edge that sets an enabled bit and falls at the edge of the W1C write that clears the last one.
+or changes its locked grid, GEOM_ERROR whenever a GEOM_STATUS bit is set, and UPDATE_DONE when the core takes a load
+(see the UPDATE rule below). irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both, and comes from a
+flop on axi_clk. Every IRQ_STATUS bit and irq take their new values at the same axi_clk edge, so irq rises at the
+edge that sets an enabled bit and falls at the edge of the W1C write that clears the last one.
+
+After a search, completed or aborted, a sweep clears the histograms for 256 cycles. A frame whose in_sof is taken
+255 cycles or more after the AXI edge that sets SEARCH_DONE or SEARCH_ABORT is accumulated for the next search when
+SEARCH_EN is set, and one taken less than 253 cycles after that edge is never accumulated.
 
 The UPDATE rule
 ~~~~~~~~~~~~~~~
@@ -156,7 +161,8 @@ The UPDATE rule
 The core keeps its own copy of every shadowed register. Software changes settings in three steps: it writes the
 registers, writes UPDATE = 1, and the core loads all of them at the next in_sof. In detail:
 
-* A write to any shadowed register marks the set as incomplete and cancels a pending load.
+* A write to any shadowed register, even with every wstrb bit low, marks the set as incomplete and cancels a
+  pending load.
 * Writing 1 to UPDATE makes the load pending and marks the set as complete.
 * At each in_sof the core loads every shadowed register if a load is pending, and the pending flag clears.
 * Every load that the core takes sets UPDATE_DONE, the reload after a reset included. A load that a write cancelled
@@ -242,11 +248,11 @@ core_rst_n low (core reset alone)      out_valid falls in the next cycle and in_
                                        leaves UPDATE_DONE as it was and the load pending, and the reload
                                        after the reset sets UPDATE_DONE when it is taken. The status fields
                                        read 0 from the RVALID edge r+2 or r+3 on.
-core_rst_n released                    the histograms are cleared in 256 cycles; a frame whose in_sof is taken
-                                       earlier is not accumulated for the search. A reload is requested: at the
-                                       next in_sof the core loads the registers if a load is pending, or if no
-                                       write has been made since the last UPDATE; otherwise it keeps the
-                                       defaults until UPDATE is written.
+core_rst_n released                    the histograms are cleared in 256 cycles, and a frame whose in_sof is
+                                       taken before edge p+255 is not accumulated for the search. A reload is
+                                       requested: at the next in_sof the core loads the registers if a load is
+                                       pending, or if no write has been made since the last UPDATE; otherwise it
+                                       keeps the defaults until UPDATE is written.
 s_axi_aresetn low (AXI reset alone)    every AXI ready is held low and the registers return to their reset
                                        values, IRQ_STATUS and IRQ_ENABLE included, so irq falls. The pixel
                                        stream continues. The reset values include a pending load of the
