@@ -63,9 +63,10 @@ cycles, inside a line or between lines. in_ready and out_valid come straight fro
 
 Inside a frame with out_ready high the block takes one pair every cycle, except while it pads a short line. After
 the last line of a frame in_ready stays low while the block drains the last two rows and until they have left the
-filter pipeline. Output pair p of row y (y up to H-3) leaves at most 20 cycles after the input pair min(p+2, P-1) of
-row y+2 was taken. The last two rows leave during the drain, one pair a cycle. When out_ready is low the output FIFO
-of 24 pairs fills, and in_ready falls early enough that no pair is lost.
+filter pipeline. With out_ready high it rises at the latest at the edge that transfers the frame's last output pair,
+so the next pair can be taken at the edge after it. Output pair p of row y (y up to H-3) leaves at most 20 cycles
+after the input pair min(p+2, P-1) of row y+2 was taken. The last two rows leave during the drain, one pair a cycle.
+When out_ready is low the output FIFO of 24 pairs fills, and in_ready falls early enough that no pair is lost.
 
 The output frame has exactly the programmed geometry: W/2 pairs a line and H lines, with out_sof on its first pair
 and out_eol on the last pair of every line. out_data, out_sof and out_eol hold while out_valid is high and out_ready
@@ -76,24 +77,34 @@ Geometry repair
 
 FRAME_SIZE is taken at each in_sof. The input is rebuilt into the programmed frame by these rules.
 
-==============================================  ============================================  ==============
+==============================================  ============================================  ===============
 input                                           what the block does                           status bit
-==============================================  ============================================  ==============
+==============================================  ============================================  ===============
 pairs before the first in_sof after core reset  dropped                                       none
 line shorter than W/2 pairs                     completed by repeating its last pair          SHORT_LINE
 line longer than W/2 pairs                      pairs after the W/2-th dropped up to in_eol   LONG_LINE
-in_sof before H lines are complete              the open line is completed by repeating its   EARLY_SOF
+in_sof before H lines are complete              the open line is completed by repeating its   EARLY_SOF alone
                                                 last pair, missing lines repeat the last
                                                 complete line, then the new frame starts
 lines after the H-th, before the next in_sof    dropped                                       EXTRA_LINES
-==============================================  ============================================  ==============
+==============================================  ============================================  ===============
+
+The frame ends at the W/2-th pair of a long last line, where in_ready falls for the drain. The rest of that line
+up to in_eol is dropped with LONG_LINE, the pair taken as in_ready falls at once and the others after the drain.
 
 A pair with both in_sof and in_eol is a line of one pair. in_ready is low while a line is padded or a frame
 completed. The pair taken in the cycle where in_ready falls, and the one after an early in_sof, wait in the input
-stage without loss. GEOM_ERROR is set for every geometry error, even when its GEOM_STATUS bit is already set.
+stage without loss. When the pair waiting behind a padded line is itself a line of one pair, or an early in_sof,
+in_ready is high for one cycle between that padding and the next padding or completion, and the pair taken in that
+cycle waits in the input stage too. An in_sof that waits in the input stage takes effect when the core starts its
+frame, for the load, MEASURED_SIZE, the grid, the histogram test and a search abort alike.
 
-MEASURED_SIZE reports the frame before repair and is taken when the next in_sof arrives, so extra lines count.
-Its width is that of the frame's first line, and its line count includes a line cut short by an early in_sof. A
+GEOM_ERROR is set for every geometry error, even when its GEOM_STATUS bit is already set. EXTRA_LINES and its
+GEOM_ERROR are set once per frame, at the first pair after the H-th line. An early in_sof that ends a line of W/2
+pairs or more that had no in_eol sets EARLY_SOF twice, in two consecutive core cycles.
+
+MEASURED_SIZE reports the frame before repair and is taken when the next frame starts, so extra lines count. Its
+width is that of the frame's first line, and its line count includes every line begun before the next in_sof. A
 frame of 32x12 sent with two extra lines reads 32 and 14.
 
 Registers
