@@ -66,10 +66,10 @@ so is the coupling estimate, which comes from the place-and-route tool's couplin
 What is open
 ------------
 
-* The grid search misses 50 cycles a bin on every frame below about 185 bins, because about 4,700 cycles
-  of the search do not grow with the frame. Such a frame needs the measured search length of vertical
-  blanking (specification, section Search time), or each search is aborted and the grid never locks.
-  The goal stands in ``signoff/pending``.
+* The grid search misses 50 cycles a bin on frames of 16:9 below about 185 bins, because 4,846 cycles of
+  the search do not grow with the frame. Such a frame needs W + SEARCH_CYCLES + 267 idle cycles after
+  its last pair (specification, section Search time), or each search is aborted and the grid never
+  locks. The goal stands in ``signoff/pending``.
 * With coupling, setup at SS in func is estimated at -61.6 ps at worst, 5 scan-input ends down to that
   figure and 23 data ends down to -9.0 ps. The sign-off command does not time coupling, and the item
   stands in ``signoff/pending``.

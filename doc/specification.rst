@@ -54,11 +54,11 @@ Chroma is filtered at pair resolution, so a vertical grid line needs two chroma 
 why the chroma window spans pairs p-2 to p+2 (pixels 2p-4 to 2p+5) while luma only needs pixels 2p-2 to 2p+3.
 
 Output row y is computed while input row y+2 arrives. Rows above the frame repeat row 0 and rows below repeat the
-last row, so the line buffers never supply data from an earlier frame. After each in_eol the window makes two
-steps by itself with the right edge repeated. They fall in the slots of the next line's first two pairs, which
-complete no output, so the last pair of a line never waits for the next line and no input cycle is lost. After
-the last line the block drains rows H-2 and H-1 from the line buffers with in_ready low, and the next in_sof is
-accepted only when the previous frame has left the filter pipeline.
+last row, so the line buffers never supply data from an earlier frame. After each in_eol the window makes two steps
+by itself with the right edge repeated. They fall in the slots of the next line's first two pairs, which complete no
+output, so the last pair of a line never waits for the next line and no input cycle is lost. After the last line the
+block drains rows H-2 and H-1 from the line buffers with in_ready low, and the next frame starts only when the
+previous frame has left the filter pipeline.
 
 Latency
 ~~~~~~~
@@ -84,11 +84,12 @@ pixels p1, p0 on one side and q0, q1 on the other, and two pixels oa, ob along t
    d      = step - 2*act - DET_THR
    score  = 0 if reject or d <= 0, else min(15, (d + 3) >> 2)
 
-A step counts when it is large against the activity on both sides. The edge guard rejects steps at or above the
-edge threshold, which are real picture edges, and steps whose gradient is not aligned with the axis. The second
-test bins the gradient orientation by comparing the two gradient components instead of computing an angle, as in
-the gradient stage of the detector in "A Novel Hardware Architecture for Human Detection using HOG-SVM
-Co-Optimization" (section III): the step is accepted only within about 27 degrees of the boundary normal.
+A step counts when it is large against the activity on both sides. The edge guard rejects steps at or above the edge
+threshold, which are real picture edges, and steps whose gradient is not aligned with the axis. The second test bins
+the gradient orientation by comparing the two gradient components instead of computing an angle, as in the gradient
+stage of the detector in "A Novel Hardware Architecture for Human Detection using HOG-SVM Co-Optimization" (section
+III): orth spans two pixels and step one, so the step is accepted only within about 14 degrees (atan 1/4) of the
+boundary normal.
 
 Operands, all from the clamped frame:
 
@@ -160,8 +161,9 @@ Strength
 
 Locked score
    When the axis is locked at (nL, phiL) and nL lies in the range, the search also records the window sum at phiL
-   for pitch nL, times nL. The lock logic compares the winner with this figure rather than with the winner's own
-   score at the locked pitch, so that a shifted phase is seen as the weaker grid that it is.
+   for pitch nL, times nL. When nL lies outside the range, the locked score is 0. The lock logic compares the winner
+   with this figure rather than with the winner's own score at the locked pitch, so that a shifted phase is seen as
+   the weaker grid that it is.
 
 A grid (n, phi) marks column x (the boundary between pixels x-1 and x), or row y, as a grid line when
 (8x - phi) mod n < 8. The window of eight buckets is one pixel wide, so exactly one bin of each period falls in it.
@@ -178,34 +180,49 @@ n = 48). The engine handles both exactly.
 Search time
 ~~~~~~~~~~~
 
-Per axis the search costs the scaling pass plus, for every pitch, the words read, n/8 cycles to scan the buckets
-eight at a time, and 8 cycles of pipeline. This planned length leaves out pipeline start-up and the overlap between
-pitches. The requirement allows 50 cycles per bin of the programmed frame, that is W + H bins. The part of the
-search that does not grow with the frame, 145 pitches on each axis with their bucket scans, takes about 4,700
-cycles, so a frame of fewer than about 185 bins misses the requirement. SEARCH_CYCLES after one frame with
-SEARCH_FRAMES = 1 and the full pitch range:
+The engine reads one histogram word a cycle. Per axis it reads every word once in the scaling pass and once more
+for each pitch, twice for the column pitches below 64, whose words it splits (see Bucket array). After each fold it
+scans the buckets in ceil(n/8) + 1 cycles, and the evaluation at the end of each axis and the lock update take 80
+cycles in all. With w = ceil(W/8) column words and v = ceil(H/5) row words, a search takes
 
-=============  =============  ==========  ==========  ==============  ==============
-frame          bins (W + H)   planned     measured    cycles per bin  budget
-=============  =============  ==========  ==========  ==============  ==============
-3840 x 2160    6000           139,948     145,678     24.3            300,000
-256 x 144      400            15,702      14,264      35.7            20,000
-160 x 90       250            12,344      10,714      42.9            12,500
-128 x 72       200            11,322      9,628       48.1            10,000
-96 x 54        150            10,154      8,396       56.0            7,500
-64 x 36        100            9,132       7,310       73.1            5,000
-16 x 8         24             7,380       5,462       227.6           1,200
-=============  =============  ==========  ==========  ==============  ==============
+.. code-block:: text
 
-(Measured by ``make frame4k`` at 3840 x 2160 and by the testbench's runs for the others.) The miss below about
-185 bins is open. Such a frame needs the measured length, not 50 cycles a bin, of vertical blanking after
-its last pair, or the next in_sof aborts every search and the grid never locks. The 4K search fits in the 354,000
-cycles of vertical blanking. SEARCH_CYCLES reports the length of the last completed search, and the testbench holds
-every search to the larger of the budget and the planned length. An in_sof accepted after the last pair of the
-frame that starts a search, and before that search ends, aborts it: the lock stays as it was, SEARCH_ABORT is set,
-and the new frame is not accumulated because its time is used to clear the histograms. This holds in every cycle of
-that interval, also while the frame's last scores are still being written and in the cycle in which the search
-starts, so a frame that follows without blanking always aborts the search.
+   SEARCH_CYCLES = 80 + w + v + sum over n = nlo..nhi of (k(n) w + v + 2 ceil(n/8) + 2)
+   k(n)          = 2 for n < 64, else 1
+
+cycles, which over the full range of 48 to 192 is 162 w + 146 v + 4,846. Every search in the testbench's runs and in
+``make frame4k`` reported exactly this length, over the full range and over the narrower ranges of the lock and AXI
+reset runs. The requirement allows 50 cycles per bin of the programmed frame, that is W + H bins. The 4,846 cycles
+that do not grow with the frame make every frame below 168 bins miss it, and frames of 16:9 miss it below about 185
+bins. With SEARCH_FRAMES = 1 and the full range:
+
+=============  =============  =============  ==============  ==============
+frame          bins (W + H)   SEARCH_CYCLES  cycles per bin  budget
+=============  =============  =============  ==============  ==============
+3840 x 2160    6000           145,678        24.3            300,000
+256 x 144      400            14,264         35.7            20,000
+160 x 90       250            10,714         42.9            12,500
+128 x 72       200            9,628          48.1            10,000
+96 x 54        150            8,396          56.0            7,500
+64 x 36        100            7,310          73.1            5,000
+16 x 8         24             5,462          227.6           1,200
+=============  =============  =============  ==============  ==============
+
+(Read from SEARCH_CYCLES in ``make frame4k`` at 3840 x 2160 and in the testbench's runs for the others.) The miss
+below about 185 bins is open. With out_ready high, the search of a frame starts W + 11 cycles after the edge that
+takes its last input pair and ends SEARCH_CYCLES cycles later. An in_sof taken up to W + SEARCH_CYCLES + 10 cycles
+after that edge aborts the search, and one taken before W + SEARCH_CYCLES + 268 cycles is not accumulated, because
+the histograms are cleared in between. So with SEARCH_FRAMES = 1 every frame is searched and accumulated only when
+its last pair is followed by W + SEARCH_CYCLES + 267 idle cycles, 5,745 at 16 x 8 and 149,785 at 3840 x 2160. The 4K
+search fits in the 354,000 cycles of vertical blanking. SEARCH_CYCLES reports the length of the last completed
+search. The testbench holds every search to the larger of the budget and a coarser length of its own (per axis the
+words, and per pitch the words, ceil(n/8) and 8 cycles), which lies above the engine's length for every W up to 968.
+
+An in_sof accepted after the last pair of the frame that starts a search, and before that search ends, aborts it:
+the lock stays as it was, SEARCH_ABORT is set, and the new frame is not accumulated because its time is used to
+clear the histograms. An early in_sof that completes the frame counts as one accepted after its last pair. This
+holds in every cycle of that interval, also while the frame's last scores are still being written and in the cycle
+in which the search starts, so a frame that follows without blanking always aborts the search.
 
 Small frames
 ~~~~~~~~~~~~
@@ -240,9 +257,9 @@ The second rule is what lets a lock follow the picture. A 16 px lock from an ups
 when native 4K content follows, because 8 px is preferred by the harmonic rule, and a grid that moves by 4 px at the
 same pitch moves the lock, because the locked phase then scores far below the new one.
 
-The grid that a frame uses is taken at its in_sof, per axis: the manual grid when MANUAL_x.EN is set (off if its
-pitch is outside 48 to 192 or its phase is not below the pitch), else the locked grid, else none. An axis without
-a grid is not deblocked.
+The grid that a frame uses is taken at its in_sof, per axis: the manual grid when MANUAL_x.EN is set (the axis then
+has no grid if its pitch is outside 48 to 192 or its phase is not below the pitch), else the locked grid, else none.
+An axis without a grid is not deblocked.
 
 Grid-phase generators
 ---------------------
@@ -305,10 +322,10 @@ the deblocked rows would need two more lines of latency.
 Output
 ------
 
-With BYPASS set the pair leaves unchanged. Otherwise luma takes the deblocked value where the deblocker changed the
-pixel, else the deringed value when DERING_EN is set, else the input. Chroma takes the deblocked value when
-DEBLOCK_EN is set. The output stage writes into a 24-entry FIFO at the east edge. in_ready is a registered credit
-that counts the pairs in flight between the window and the FIFO.
+With BYPASS set the pair leaves unchanged. Otherwise luma takes the deblocked value where DEBLOCK_EN is set and the
+deblocker changed the pixel, else the deringed value when DERING_EN is set, else the input. Chroma takes the
+deblocked value when DEBLOCK_EN is set. The output stage writes into a 24-entry FIFO at the east edge. in_ready is a
+registered credit that counts the pairs in flight between the window and the FIFO.
 
 Memories
 --------

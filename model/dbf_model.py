@@ -487,7 +487,10 @@ class AxisLock:
 
 
 def search_cycles_bound(width, height, low=48, high=192):
-    """Planned length of a search: a scaling pass, then per pitch the words, n/8 and 8 cycles."""
+    """Coarse search length, per axis the words and per pitch the words, n/8 and 8 cycles.
+
+    It is at least the engine's own length for every width up to 968.
+    """
     total = 0
     for bins, per_word in ((width, 8), (height, 5)):
         words = -(-bins // per_word)
@@ -498,7 +501,7 @@ def search_cycles_bound(width, height, low=48, high=192):
 def search_blanking(settings):
     """Idle cycles after a searched frame that the stimulus grants for the search and the clear sweep.
 
-    The requirement's 50 cycles a bin, or the planned search length where that is longer, as it is for
+    The requirement's 50 cycles a bin, or the coarse search length where that is longer, as it is for
     frames below about 185 bins.
     """
     budget = max(50 * (settings.width + settings.height), search_cycles_bound(settings.width, settings.height))
@@ -537,7 +540,7 @@ class DbfModel:
 
     search_wait(settings) gives the idle cycles after a searched frame by which its search and clear
     sweep are taken to have ended. A stimulus whose blanking is shorter than search_blanking passes the
-    planned search length here, and the testbench then checks that the search really ended in time.
+    coarse search length here, and the testbench then checks that the search really ended in time.
     """
 
     def __init__(self, sigma_cols=SIGMA_COLS, search_wait=search_blanking):
