@@ -611,10 +611,39 @@ frame4k: $(FRAME4K_FILES) tests/cases/generate.py model/dbf_model.py
 	@cat $(FRAME4K)/summary.txt
 	@grep -q '^frame4k_tb: PASS' $(FRAME4K)/sim.log
 
+# Edges of the search length, the blanking after a frame, the core reset and the drain on small flat frames,
+# in a few seconds. edges-broken runs the same testbench with every expected edge and figure one cycle off
+# and passes only when the testbench reports FAIL.
+.PHONY: edges edges-broken
+EDGES       := build/edges
+EDGES_FILES := $(RTL) tb/models/icg_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+               tb/dbf_edges_tb.sv
+
+# Testbench run: folder, plusargs
+define edges_run
+	@mkdir -p $(1)
+	@rm -f $(1)/summary.txt $(1)/sim.log
+	@printf '%s\n' $(EDGES_FILES) > $(1)/files.f
+	@start=$$(date +%s); \
+	$(call simulate,$(1)/files.f,$(2),dbf_edges_tb,1) > $(1)/sim.log 2>&1 \
+	  || echo "edges: the simulator exited with $$?" >> $(1)/sim.log; \
+	{ echo "edges: dbf_edges_tb$(if $(2), with $(2)), simulated in $$(( $$(date +%s) - start )) s"; \
+	  grep -E '^(check |error |edges: the simulator|dbf_edges_tb: )' $(1)/sim.log; } > $(1)/summary.txt
+	@cat $(1)/summary.txt
+endef
+
+edges: $(EDGES_FILES)
+	$(call edges_run,$(EDGES),)
+	@grep -q '^dbf_edges_tb: PASS' $(EDGES)/sim.log
+
+edges-broken: $(EDGES_FILES)
+	$(call edges_run,$(EDGES)/broken,+fault=1)
+	@grep -q '^dbf_edges_tb: FAIL' $(EDGES)/broken/sim.log
+
 # Continuous integration: model and cases, the four-state power-up, the proofs, the testbench with its
 # coverage and mutants, the flow through placement with its floorplan check, equivalence of the placed
 # netlist and the early sign-off of the placed layout
-ci: model-test cases-check fourstate proofs bench check-floorplan equiv early
+ci: model-test cases-check fourstate proofs edges edges-broken bench check-floorplan equiv early
 
 # Sign-off: the layout to GDS, then the project's own checks and the sign-off command, in this order.
 # The checks run side by side with -k, so that a failing check still lets the others run and one pass
@@ -625,7 +654,7 @@ ci: model-test cases-check fourstate proofs bench check-floorplan equiv early
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
 
-SIGNOFF_CHECKS := check-targets check-ports scan-shift fourstate proofs equiv handoff frame4k
+SIGNOFF_CHECKS := check-targets check-ports scan-shift fourstate proofs equiv handoff frame4k edges
 
 signoff:
 	$(MAKE) final
