@@ -190,11 +190,11 @@ cycles in all. With w = ceil(W/8) column words and v = ceil(H/5) row words, a se
    SEARCH_CYCLES = 80 + w + v + sum over n = nlo..nhi of (k(n) w + v + 2 ceil(n/8) + 2)
    k(n)          = 2 for n < 64, else 1
 
-cycles, which over the full range of 48 to 192 is 162 w + 146 v + 4,846. Every search in the testbench's runs and in
-``make frame4k`` reported exactly this length, over the full range and over the narrower ranges of the lock and AXI
-reset runs. The requirement allows 50 cycles per bin of the programmed frame, that is W + H bins. The 4,846 cycles
-that do not grow with the frame make every frame below 168 bins miss it, and frames of 16:9 miss it below about 185
-bins. With SEARCH_FRAMES = 1 and the full range:
+cycles, which over the full range of 48 to 192 is 162 w + 146 v + 4,846. Every search in the testbench's runs, in
+``make frame4k`` and in ``make edges`` reported exactly this length, over the full range and over the narrower
+ranges of the lock, AXI reset and edges runs. The requirement allows 50 cycles per bin of the programmed frame, that
+is W + H bins. The 4,846 cycles that do not grow with the frame make every frame below 168 bins miss it, and frames
+of 16:9 miss it below about 185 bins. With SEARCH_FRAMES = 1 and the full range:
 
 =============  =============  =============  ==============  ==============
 frame          bins (W + H)   SEARCH_CYCLES  cycles per bin  budget
@@ -213,10 +213,11 @@ below about 185 bins is open. With out_ready high, the search of a frame starts 
 takes its last input pair and ends SEARCH_CYCLES cycles later. An in_sof taken up to W + SEARCH_CYCLES + 10 cycles
 after that edge aborts the search, and one taken before W + SEARCH_CYCLES + 268 cycles is not accumulated, because
 the histograms are cleared in between. So with SEARCH_FRAMES = 1 every frame is searched and accumulated only when
-its last pair is followed by W + SEARCH_CYCLES + 267 idle cycles, 5,745 at 16 x 8 and 149,785 at 3840 x 2160. The 4K
-search fits in the 354,000 cycles of vertical blanking. SEARCH_CYCLES reports the length of the last completed
-search. The testbench holds every search to the larger of the budget and a coarser length of its own (per axis the
-words, and per pitch the words, ceil(n/8) and 8 cycles), which lies above the engine's length for every W up to 968.
+its last pair is followed by W + SEARCH_CYCLES + 267 idle cycles, 5,745 at 16 x 8 and 149,785 at 3840 x 2160
+(``make edges`` checks the abort and accumulation edges at 16 x 8, 64 x 36 and 160 x 90). The 4K search fits in the
+354,000 cycles of vertical blanking. SEARCH_CYCLES reports the length of the last completed search. The testbench
+holds every search to the larger of the budget and a coarser length of its own (per axis the words, and per pitch
+the words, ceil(n/8) and 8 cycles), which lies above the engine's length for every W up to 968.
 
 An in_sof accepted after the last pair of the frame that starts a search, and before that search ends, aborts it:
 the lock stays as it was, SEARCH_ABORT is set, and the new frame is not accumulated because its time is used to
@@ -496,3 +497,8 @@ vertical blanking of 50 cycles per bin, and checks that each locks to the true p
 latency_over_two_lines``, the worst over every frame. The other runs cover backpressure, each reset alone in
 mid-traffic, register collisions and the UPDATE rule, geometry errors, an aborted search, the 160x90 search, manual
 override and the bypass modes.
+
+A directed testbench (``tb/dbf_edges_tb.sv``, ``make edges``) checks at the ports the edges that integrators size
+their blanking by: SEARCH_CYCLES against the formula of section Search time for three sizes and several ranges,
+the abort and accumulation edges after a frame's last pair, the histogram clear after a core reset and after a
+search in both clock phases, and in_ready after the drain.
