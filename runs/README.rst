@@ -67,6 +67,8 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
   sign-off run of release 1.3 and the open coupling estimate.
 * ``11-release-1.4.rst``: the grid's accumulation of a frame without blanking, the search figure per bin
   of the searched frame and its miss below about 185 bins, and the recorded sign-off run of release 1.4.
+* ``12-search-edges.rst``: the grid search's length counted from the engine, and the directed testbench of the
+  edges around a search and the histogram clears (no layout run).
 
 ``signoff.csv`` is written by the sign-off command (``signoff run signoff/NAME.toml --record``) and holds the main
 figures against which later runs are compared: release 1.1's layout of run 08 under ``dbf``, and release 1.2's ECO
