@@ -64,9 +64,11 @@ cycles, inside a line or between lines. in_ready and out_valid come straight fro
 Inside a frame with out_ready high the block takes one pair every cycle, except while it pads a short line. After
 the last line of a frame in_ready stays low while the block drains the last two rows and until they have left the
 filter pipeline. With out_ready high it rises at the latest at the edge that transfers the frame's last output pair,
-so the next pair can be taken at the edge after it. Output pair p of row y (y up to H-3) leaves at most 20 cycles
-after the input pair min(p+2, P-1) of row y+2 was taken. The last two rows leave during the drain, one pair a cycle.
-When out_ready is low the output FIFO of 24 pairs fills, and in_ready falls early enough that no pair is lost.
+so the next pair can be taken at the edge after it. When the in_sof that waits in the input stage is a line of one
+pair, that line is padded first, and the next pair can be taken only at the W/2-th edge after the last output pair.
+Output pair p of row y (y up to H-3) leaves at most 20 cycles after the input pair min(p+2, P-1) of row y+2 was
+taken. The last two rows leave during the drain, one pair a cycle. When out_ready is low the output FIFO of 24 pairs
+fills, and in_ready falls early enough that no pair is lost.
 
 The output frame has exactly the programmed geometry: W/2 pairs a line and H lines, with out_sof on its first pair
 and out_eol on the last pair of every line. out_data, out_sof and out_eol hold while out_valid is high and out_ready
