@@ -36,7 +36,7 @@ test or run that covers it. A second reading of the plan added the findings S1 t
        so every search was aborted on small frames.
      - serious
      - Read only the words the frame fills and scan eight buckets a cycle: 36 cycles per bin at 256x144 and 43 at
-       160x90. Frames below about 185 bins still miss the budget (specification, Search time), an open item.
+       160x90. Small frames still miss the budget (specification, Search time), an open item.
      - workload run (blanking of 50 cycles per bin, SEARCH_CYCLES held to the larger of 50 per bin and the
        testbench's coarse search length); small_search runs from 160x90 down to 16x8; two 3840x2160 frames in
        ``make frame4k`` (24.3 cycles per bin); the sign-off goal on the worst search of every run, divided by the

@@ -6,7 +6,7 @@ by release 1.1's flow, with the clock tree changes of release 1.3 and one repair
 replaces release 1.2 for integration. Release 1.3 went through a recorded sign-off run but was never
 released, so this document covers every change since release 1.2. The block is not signed off: the
 recorded sign-off run of the layout of commit ec6f81b ended in SIGNOFF OPEN, with every check passed but
-the goal on the grid search, which frames below about 185 bins miss (``runs/11-release-1.4.rst``).
+the goal on the grid search, which small frames miss (``runs/11-release-1.4.rst``).
 ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 0dc53ea rebuilt the same layout and
 views, passed the project's checks and every check of the sign-off command but that goal, and ended in
 SIGNOFF FAIL, since the release bars fail an open item.
@@ -44,8 +44,8 @@ core_clk at SS, 5% OCV          941 ps                          +16.0 ps setup, 
 scan shift at 100 MHz           hold met at every corner        +7.4 ps hold at FF
 throughput                      2 pixels per cycle              2.0, also over two 4K frames
 latency beyond two lines        20 cycles or fewer              11
-grid search                     50 cycles per bin               24.3 at 3840 x 2160, missed below about
-                                                                185 bins (227.58 at 16 x 8), open
+grid search                     50 cycles per bin               24.3 at 3840 x 2160, missed on small
+                                                                frames (227.58 at 16 x 8), open
 outline                         2:1, 52% at start               345.60 x 172.80 um, 51.89%
 cells                           about 66,000 at synthesis       66,760 at synthesis, 76,438 routed
 port registers                  at the west and east edges      87, within 9.9 um of their pins
@@ -66,10 +66,11 @@ so is the coupling estimate, which comes from the place-and-route tool's couplin
 What is open
 ------------
 
-* The grid search misses 50 cycles a bin on frames of 16:9 below about 185 bins, because 4,846 cycles of
-  the search do not grow with the frame. Such a frame needs W + SEARCH_CYCLES + 267 idle cycles after
-  its last pair (specification, section Search time), or each search is aborted and the grid never
-  locks. The goal stands in ``signoff/pending``.
+* The grid search misses 50 cycles a bin on every frame below 168 bins, on frames of 16:9 below about 185
+  bins and on narrow frames up to 235 bins, because 4,846 cycles of the search do not grow with the frame.
+  Such a frame needs W + SEARCH_CYCLES + 267 idle cycles after its last pair (specification, section
+  Search time), or each search is aborted and the grid never locks. The goal stands in
+  ``signoff/pending``.
 * With coupling, setup at SS in func is estimated at -61.6 ps at worst, 5 scan-input ends down to that
   figure and 23 data ends down to -9.0 ps. The sign-off command does not time coupling, and the item
   stands in ``signoff/pending``.

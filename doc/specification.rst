@@ -193,8 +193,10 @@ cycles in all. With w = ceil(W/8) column words and v = ceil(H/5) row words, a se
 cycles, which over the full range of 48 to 192 is 162 w + 146 v + 4,846. Every search in the testbench's runs, in
 ``make frame4k`` and in ``make edges`` reported exactly this length, over the full range and over the narrower
 ranges of the lock, AXI reset and edges runs. The requirement allows 50 cycles per bin of the programmed frame, that
-is W + H bins. The 4,846 cycles that do not grow with the frame make every frame below 168 bins miss it, and frames
-of 16:9 miss it below about 185 bins. With SEARCH_FRAMES = 1 and the full range:
+is W + H bins. By the formula over every frame size that FRAME_SIZE allows, the 4,846 cycles that do not grow with
+the frame make SEARCH_CYCLES exceed this budget for every frame below 168 bins, for frames of 16:9 below about 185
+bins and for narrow frames up to 235 bins (18 x 217 at 50.03 a bin; 16 x 200 at 11,010 cycles, 51.0 a bin). With
+SEARCH_FRAMES = 1 and the full range:
 
 =============  =============  =============  ==============  ==============
 frame          bins (W + H)   SEARCH_CYCLES  cycles per bin  budget
@@ -208,16 +210,16 @@ frame          bins (W + H)   SEARCH_CYCLES  cycles per bin  budget
 16 x 8         24             5,462          227.6           1,200
 =============  =============  =============  ==============  ==============
 
-(Read from SEARCH_CYCLES in ``make frame4k`` at 3840 x 2160 and in the testbench's runs for the others.) The miss
-below about 185 bins is open. With out_ready high, the search of a frame starts W + 11 cycles after the edge that
-takes its last input pair and ends SEARCH_CYCLES cycles later. An in_sof taken up to W + SEARCH_CYCLES + 10 cycles
-after that edge aborts the search, and one taken before W + SEARCH_CYCLES + 268 cycles is not accumulated, because
-the histograms are cleared in between. So with SEARCH_FRAMES = 1 every frame is searched and accumulated only when
-its last pair is followed by W + SEARCH_CYCLES + 267 idle cycles, 5,745 at 16 x 8 and 149,785 at 3840 x 2160
-(``make edges`` checks the abort and accumulation edges at 16 x 8, 64 x 36 and 160 x 90). The 4K search fits in the
-354,000 cycles of vertical blanking. SEARCH_CYCLES reports the length of the last completed search. The testbench
-holds every search to the larger of the budget and a coarser length of its own (per axis the words, and per pitch
-the words, ceil(n/8) and 8 cycles), which lies above the engine's length for every W up to 968.
+(Read from SEARCH_CYCLES in ``make frame4k`` at 3840 x 2160 and in the testbench's runs for the others.) The miss is
+open. With out_ready high, the search of a frame starts W + 11 cycles after the edge that takes its last input pair
+and ends SEARCH_CYCLES cycles later. An in_sof taken up to W + SEARCH_CYCLES + 10 cycles after that edge aborts the
+search, and one taken before W + SEARCH_CYCLES + 268 cycles is not accumulated, because the histograms are cleared
+in between. So with SEARCH_FRAMES = 1 every frame is searched and accumulated only when its last pair is followed by
+W + SEARCH_CYCLES + 267 idle cycles, 5,745 at 16 x 8 and 149,785 at 3840 x 2160 (``make edges`` checks the abort and
+accumulation edges at 16 x 8, 64 x 36 and 160 x 90). The 4K search fits in the 354,000 cycles of vertical blanking.
+SEARCH_CYCLES reports the length of the last completed search. The testbench holds every search to the larger of the
+budget and a coarser length of its own (per axis the words, and per pitch the words, ceil(n/8) and 8 cycles), which
+lies above the engine's length for every W up to 968.
 
 An in_sof accepted after the last pair of the frame that starts a search, and before that search ends, aborts it:
 the lock stays as it was, SEARCH_ABORT is set, and the new frame is not accumulated because its time is used to

@@ -501,8 +501,7 @@ def search_cycles_bound(width, height, low=48, high=192):
 def search_blanking(settings):
     """Idle cycles after a searched frame that the stimulus grants for the search and the clear sweep.
 
-    The requirement's 50 cycles a bin, or the coarse search length where that is longer, as it is for
-    frames below about 185 bins.
+    The requirement's 50 cycles a bin, or the coarse search length where that is longer.
     """
     budget = max(50 * (settings.width + settings.height), search_cycles_bound(settings.width, settings.height))
     return budget + 2 * settings.pairs + 400

@@ -1,5 +1,5 @@
-Run 11: release 1.4, the accumulation repair and the search budget below 185 bins
-=================================================================================
+Run 11: release 1.4, the accumulation repair and the search budget on small frames
+==================================================================================
 
 Release 1.4 is release 1.3's RTL and flow with one repair in the grid, laid out again. Release 1.3 was
 recorded (run 10) but never released.
@@ -56,13 +56,14 @@ frame        bins (W + H)  SEARCH_CYCLES   cycles per bin
 ===========  ============  ==============  ==============
 
 About 4,700 cycles of the search do not grow with the frame (145 pitches on each axis, each with its
-bucket scan and pipeline), so every frame below about 185 bins misses 50 cycles a bin. Meeting it at
-16 x 8 would take about 4 cycles a pitch, which the engine's structure does not allow, so the miss is
-listed: ``signoff/pending`` holds the goal with 227.58, and the specification's Search time section
-gives the table. The testbench's per-search check now takes the larger of 50 cycles a bin and the
-planned length, so it still fails a search that runs longer than planned (seen failing on 16 x 8 with
-the bound cut to 70%). The planned length assumes the full pitch range, so a search over a narrow
-range is bounded loosely.
+bucket scan and pipeline), so small frames miss 50 cycles a bin (run 12 counts that part exactly, 4,846
+cycles, and the specification's Search time section says which frames miss). Meeting it at 16 x 8 would
+take about 4 cycles a pitch, which the engine's structure does not allow, so the miss is listed:
+``signoff/pending`` holds the goal with 227.58, and the specification's Search time section gives the
+table. The testbench's per-search check now takes the larger of 50 cycles a bin and the planned length,
+so it still fails a search that runs longer than planned (seen failing on 16 x 8 with the bound cut to
+70%). The planned length assumes the full pitch range, so a search over a narrow range is bounded
+loosely.
 
 Layout of ec6f81b
 -----------------

@@ -66,7 +66,7 @@ run   commit           stage      WNS (ps)     TNS (ns)   hold (ps)   overflow  
 * ``10-release-1.3.rst``: revision 2 in the RTL, the clock tree changes of the re-spin, the recorded
   sign-off run of release 1.3 and the open coupling estimate.
 * ``11-release-1.4.rst``: the grid's accumulation of a frame without blanking, the search figure per bin
-  of the searched frame and its miss below about 185 bins, and the recorded sign-off run of release 1.4.
+  of the searched frame and its miss on small frames, and the recorded sign-off run of release 1.4.
 * ``12-search-edges.rst``: the grid search's length counted from the engine, and the directed testbench of the
   edges around a search and the histogram clears (no layout run).
 
